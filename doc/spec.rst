@@ -494,8 +494,10 @@ so CLK_BRD can leave reset up to two CLK_BRD cycles after CLK. A domain that
 is still in reset holds its side of every transfer between the clocks idle.
 
 After reset the chip writes 0 to every ring entry and every delay record,
-which takes 2,048 CLK cycles. The input bus drops every byte until the clear
-has finished, and counts each in DROPPED. A byte presented earlier than 1,024
+which takes 2,048 CLK cycles. The board input registers are still in reset at
+the first two CLK_BRD edges after rst_n rises, so bytes at those edges are
+neither received nor counted. From then on the input bus drops every byte
+until the clear has finished, and counts each in DROPPED. A byte presented earlier than 1,024
 CLK_BRD cycles after rst_n rises is always dropped, and a byte presented 1,040
 CLK_BRD cycles or more after rst_n rises is always received. out_valid stays
 low through reset and the clear.
