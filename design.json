@@ -19,23 +19,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 11.364, "target_ns": 11.364},
-    {"port": "clk_brd", "period_ns": 22.727, "target_ns": 22.727}
+    {
+      "port": "clk",
+      "period_ns": 11.364,
+      "target_ns": 11.364
+    },
+    {
+      "port": "clk_brd",
+      "period_ns": 22.727,
+      "target_ns": 22.727
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "msap_tb",
-    "files": ["tb/msap_tb.sv"],
+    "files": [
+      "tb/msap_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=handshake",
+      "+test=snapshot",
+      "+test=reload",
+      "+test=malformed",
+      "+test=overrun",
+      "+test=arith",
+      "+test=reset_output",
+      "+test=reset_input",
+      "+test=stack",
+      "+test=counters"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/msap_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_2048x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -232,6 +232,10 @@ The control command bits are listed below. Bits 7 to 3 must be 0.
    * - 2
      - Clears the three error counters
 
+A command can set several bits. The status packet then carries the counters
+as they stood before the clear, and a status packet that finds the queue full
+sets the overrun flag again after the clear of bit 0.
+
 5.2 Malformed and stray bytes
 -----------------------------
 
