@@ -1,0 +1,108 @@
+# =============================================================================
+# Makefile: physical flow of msap_chip
+# =============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+DESIGN       := msap_chip
+BUILD        := build/$(DESIGN)
+FLOW_THREADS ?= 8
+OPENROAD     := openroad -no_init -threads $(FLOW_THREADS) -exit
+OPENROAD_PY  := openroad -python -threads $(FLOW_THREADS) -exit
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export BUILD FLOW_THREADS RTL_FILES
+export TMPDIR := /tmp
+
+CONFIG       := flow/config.tcl flow/common.tcl
+PLAN         := flow/layout_plan.py
+CONSTRAINTS  := $(wildcard constraints/*.sdc)
+
+# A stage runs again only when the content of its inputs changes: its stamp
+# holds a hash of every input file, and is written after the stage succeeds.
+define stage
+	@mkdir -p $(BUILD)
+	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(BUILD)/$(1).stamp; \
+	    start=$$(date +%s); \
+	    ( $(3) ) || { echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	    echo $$hash > $(BUILD)/$(1).stamp; \
+	fi
+endef
+
+.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-fault clean-flow
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+synth:
+	@for file in $(RTL_FILES); do test -f $$file || { echo "synth: $$file missing"; exit 1; }; done
+	$(call stage,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script flow/config.tcl,\
+	    yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 && \
+	    python3 flow/unit_cells.py $(BUILD)/synth_stat_units.txt | tee $(BUILD)/synth_units.txt)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pads.py flow/pad_ring.tcl \
+	    flow/macros.py $(PLAN) $(CONFIG) $(CONSTRAINTS),\
+	    $(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 && \
+	    $(OPENROAD_PY) flow/pads.py $(BUILD)/2_1_outline.odb $(BUILD)/2_2_pads.odb >> $(BUILD)/floorplan.log 2>&1 && \
+	    $(OPENROAD) flow/pad_ring.tcl >> $(BUILD)/floorplan.log 2>&1 && \
+	    $(OPENROAD_PY) flow/macros.py $(BUILD)/2_3_pad_ring.odb $(BUILD)/floorplan.odb >> $(BUILD)/floorplan.log 2>&1)
+
+# =============================================================================
+# Scan replacement
+# =============================================================================
+scan: floorplan
+	$(call stage,scan,$(BUILD)/floorplan.odb flow/scan.py,\
+	    $(OPENROAD_PY) flow/scan.py $(BUILD)/floorplan.odb $(BUILD)/scan.odb > $(BUILD)/scan.log 2>&1)
+
+# =============================================================================
+# Power grid
+# =============================================================================
+pdn: scan
+	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(CONFIG),\
+	    $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1)
+
+# =============================================================================
+# Placement
+# =============================================================================
+place: pdn
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/report_timing.tcl flow/place_report.py \
+	    $(PLAN) $(CONFIG) $(CONSTRAINTS),\
+	    $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 && \
+	    MODE=func  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_func.log 2>&1 && \
+	    MODE=shift $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_shift.log 2>&1 && \
+	    $(OPENROAD_PY) flow/place_report.py $(BUILD)/place.odb > $(BUILD)/place_report.txt 2>&1 && \
+	    cat $(BUILD)/reports/timing_summary_*.txt $(BUILD)/place_report.txt)
+
+# =============================================================================
+# Floorplan check
+# =============================================================================
+# The chains are stitched after global placement by a later stage of the
+# flow, so until then the check holds every scan input open.
+check-floorplan: place
+	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb --unstitched
+
+# A copy of the database with u_ring_bank[4] turned to R0 must fail the
+# check on that SRAM alone, and a crash counts as a failure of this target.
+check-floorplan-fault: place
+	@set +e; \
+	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb --unstitched --rotate u_ring_bank:4 \
+	    > $(BUILD)/check_floorplan_fault.txt 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/check_floorplan_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL macro u_ring_bank\[4\]" $(BUILD)/check_floorplan_fault.txt; then \
+	    echo "check-floorplan-fault: the turned SRAM was caught"; \
+	else \
+	    echo "check-floorplan-fault: the turned SRAM was not caught (exit $$status)"; exit 1; \
+	fi
+
+clean-flow:
+	rm -rf $(BUILD)
