@@ -13,6 +13,9 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 export BUILD FLOW_THREADS RTL_FILES
 export TMPDIR := /tmp
+PYTHON_EXE   ?= /opt/eda/bin/python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 
 CONFIG       := flow/config.tcl flow/common.tcl
 PLAN         := flow/layout_plan.py
@@ -106,3 +109,42 @@ check-floorplan-fault: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# =============================================================================
+# Tests
+# =============================================================================
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES  ?= 4
+
+.PHONY: test test-function test-early test-xcheck cases picture
+
+# The README's test command, as CI runs it
+test:
+	bash scripts/run_ci.sh
+
+# signoff PARTIAL exits 0, and FAIL or ERROR exits non-zero
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/function
+
+test-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# A run without reset must show unknown outputs, or the check proves nothing
+test-xcheck:
+	python3 tests/xcheck/run_xcheck.py
+	@if python3 tests/xcheck/run_xcheck.py --no-reset --build build/verif/xcheck_fault > build/verif/xcheck_fault.log 2>&1; then \
+	    echo "test-xcheck: the run without reset passed"; exit 1; \
+	else \
+	    echo "test-xcheck: the run without reset was caught"; \
+	fi
+
+# Bench inputs and expected outputs from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Placement picture for the README and the run records
+picture: place
+	printf 'read_db $(BUILD)/place.odb\nwrite_def $(BUILD)/place.def\n' > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/place.def runs/placement.png 640

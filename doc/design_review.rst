@@ -1,0 +1,81 @@
+=====================================
+Gunningite-MSAP Design Review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the implementation specification before any
+design work, by working concrete cases through it and recomputing its
+budgets from the kit's Liberty and LEF files. A second reading of the plan
+and the specification added two cases (R-7 and R-8). Each finding, its fix
+and the test or run that covers it are listed below. A row whose run comes
+later in the flow stays open until that run has been made.
+
+.. list-table:: Review findings
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - With out_ready registered at its pad, the controller takes byte 0 at one CLK_BRD edge, and the core sees the acceptance a CLK_BRD cycle later, so byte 0 stays on the pins and is taken two or three times.
+     - High
+     - The handshake is closed in CLK_BRD. A two-entry output stage advances at every edge with out_valid and out_ready high, with out_ready taken from its pad without a register. The CLK queue refills the stage through the aligned transfer.
+     - Bench run test=handshake (out_ready held high, random, and low for long stalls; every byte once and in order; data held while stalled)
+     - Closed
+   * - DR-2
+     - The 24 weights are rewritten while a sweep runs. The writes span two node slots, so one node is stacked with a mix of old and new weights, and a lower node count stops or wraps the sweep part-way.
+     - Medium
+     - Every setting is copied when the step's sample packet completes and stays with the step until its sweep ends (see R-8).
+     - Bench run test=snapshot (writes in mid-sweep and while a step is held; each checked step is shown to differ between the two register sets)
+     - Closed
+   * - DR-3
+     - sg13g2_IOPadOut16mA limits its pad pin to 2.10 pF at slow and 6.50 pF at fast, so the board's 10 pF fails the electrical check on all eleven outputs at every corner.
+     - Medium
+     - The eleven output pad pins are listed under the sign-off configuration's timing.macro_pin with the board load as the reason, and are held to the tables' 15 pF range.
+     - Sign-off timing electrical items at every corner, and the board pad report of clock to output into 10 pF, on the routed chip
+     - Open until the first routed sign-off run
+   * - DR-4
+     - The lanes and crossbar come to about 15,600 placed cells, which would fill a 354 um spine to 80% and push lanes 1.7 mm from the far ring bank.
+     - Medium
+     - The table channels are narrowed from 160 to 90 um, which widens the spine to 494 um (0.67 mm2).
+     - Placement report of the flow (spine density and the longest lane-to-bank net), recorded in runs/
+     - Closed
+   * - DR-5
+     - A clock trunk at x 1,300 falls on u_ring_bank[4], which blocks Metal1 to Metal4, and the gaps between banks were closed by soft blockages.
+     - Medium
+     - Both trunks run up the 50 um gap between u_ring_bank[3] and u_ring_bank[4], kept for them and the record bus with clock buffers admitted. The insertion estimate is redone at 3.8 mm (2.6 ns of 3.5).
+     - The project's insertion and skew report on the routed layout, at every corner
+     - Open until clock tree synthesis
+   * - DR-6
+     - rst_n falls after byte 4 of an event packet. The output registers clear asynchronously, so the pins change at any phase of CLK_BRD and the controller can take a byte with out_valid high and some data bits cleared.
+     - Medium
+     - The board output registers take their reset at a CLK_BRD edge, and out_valid stays low through reset and the memory clear. A packet cut by reset is lost, and the controller is reset with the chip.
+     - Bench run test=reset_output (reset in each byte of a packet; pins change only at CLK_BRD edges in every run)
+     - Closed
+   * - R-7
+     - The tables hold travel times. Channel A's arrival is 100 steps after the origin and channel B's 300. Reading cf(c, t - d) meets A's peak at t = origin + 200 and B's at origin + 600, so the true node never stacks them, while a model written from the same formula agrees with the RTL.
+     - High
+     - The stack reads ring index (s + 1 + d) mod 1024, that is cf(c, s - 1023 + d), so every channel is read at its arrival from the common origin s - 1023.
+     - Bench run test=workload (travel times of all 2,048 nodes computed from the grid geometry, arrivals of a source at node 1,387, and the event of step 1,033 names that node)
+     - Closed
+   * - R-8
+     - Sample packet N ends at cycle 0 and its sweep starts about 100 cycles later. A weight rewrite that starts at cycle 70 gives step N about 15 new and 9 old weights, and a rewrite sent after step N's samples still reaches step N.
+     - Medium
+     - Each sample packet, as it completes, takes the whole register file for its own step, including the STA and LTA shifts, so bus order alone decides the outcome.
+     - Bench run test=snapshot (writes sent after a sample packet whose step is still held)
+     - Closed
+
+2 Checked and Found Sound
+=========================
+
+The bank rotation puts no two lanes on one bank for any lane count from 4 to
+6, and every channel of every node is read once. The widths hold, the largest
+stack being 1,560,600 in 21 bits. The SRAM access times, pad counts, board
+clock to output (8.0 of 12.0 ns), the input hold delay (1.6 to 1.75 ns), the
+reset release, node counts of 1 and 2,048, table commits, the overrun path and
+the scan scheme were recomputed and hold.

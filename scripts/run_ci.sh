@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_ci.sh: continuous-integration checks of msap_chip
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name (see $LOGS/$name.log)"
+        tail -n 25 "$LOGS/$name.log"
+    fi
+}
+
+# Bench, coverage and mutants, beside the flow
+make --no-print-directory test-function > "$LOGS/function.log" 2>&1 &
+function_job=$!
+
+# Flow through placement and its checks
+make --no-print-directory place > "$LOGS/place.log" 2>&1
+record place $?
+make --no-print-directory check-floorplan > "$LOGS/check-floorplan.log" 2>&1
+record check-floorplan $?
+make --no-print-directory check-floorplan-fault > "$LOGS/check-floorplan-fault.log" 2>&1
+record check-floorplan-fault $?
+make --no-print-directory test-early > "$LOGS/early.log" 2>&1
+record early $?
+
+# Four-state reset check and its failing case
+make --no-print-directory test-xcheck > "$LOGS/xcheck.log" 2>&1
+record xcheck $?
+
+wait "$function_job"
+record function $?
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
