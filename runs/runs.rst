@@ -1,0 +1,62 @@
+=====================================
+Gunningite-MSAP Runs
+=====================================
+
+1 Runs Table
+============
+
+Each run of the flow that decided something is listed below. Setup figures
+are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.35 ns uncertainty,
+on placement parasitics and ideal clocks until the clock tree is built.
+Overflow, DRC and hold figures are given once the stage that makes them has
+run.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Func WNS (ns)
+     - Func TNS (ns)
+     - Shift WNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Placed cells
+   * - P1
+     - Detailed placement
+     - -1.371
+     - -21.804
+     - Not recorded
+     - Not run
+     - Not run
+     - Not run
+     - 0.732
+     - 31,962
+   * - P2
+     - Detailed placement
+     - +1.209
+     - 0
+     - +4.035
+     - Not run
+     - Not run
+     - Not run
+     - 0.720
+     - 31,226
+   * - P3
+     - Detailed placement
+     - +0.478
+     - 0
+     - -0.586
+     - Not run
+     - Not run
+     - Not run
+     - 0.722
+     - 31,532
+
+2 Records
+=========
+
+The record of each run gives the tool's lines, the cause found and the fix
+that followed. P1 to P3 are in placement.rst.
