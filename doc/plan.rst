@@ -62,11 +62,10 @@ below with their clocks.
 The lane count LANES is the main sizing parameter. The sweep of the full grid
 takes 24 x ceil(2048 / LANES) cycles plus the pipeline, which is 8,224 cycles
 at six lanes, 9,860 at five and 12,312 at four, all well within the 22,000
-cycles of a step. The cell counts of the first synthesis of the whole chip at
-six lanes are listed below (Yosys with the slow corner's library, before scan
-replacement).
+cycles of a step. The cell counts of the synthesis of run P3 (runs/runs.rst) at six lanes are
+listed below (Yosys with the slow corner's library, before scan replacement).
 
-.. list-table:: Cells by unit at the first synthesis, six lanes
+.. list-table:: Cells by unit at synthesis, six lanes, run P3
    :header-rows: 1
 
    * - Unit
@@ -77,16 +76,16 @@ replacement).
      - 10,224
    * - cf_frontend
      - 1
-     - 8,432
+     - 7,727
    * - read_xbar
      - 1
-     - 2,294
+     - 2,282
    * - event_pkt
      - 1
-     - 1,588
+     - 1,631
    * - cfg_decoder
      - 1
-     - 1,491
+     - 1,492
    * - node_seq
      - 1
      - 1,017
@@ -96,17 +95,22 @@ replacement).
    * - ring_writer
      - 1
      - 642
-   * - pkt_rx, reset_sync, glue, pads and SRAM wrappers
+   * - pkt_rx
+     - 1
+     - 187
+   * - reset_sync, glue, pads and SRAM wrappers
      -
-     - 326
+     - 151
    * - Total
      -
-     - 26,944
+     - 26,283
 
-With scan replacement, placement repair, and later the clock trees and hold
-buffers, six lanes come nearest the 32,000 placed cells of the specification,
-so LANES is 6. Five lanes would remove about 1,900 cells and leave the chip
-near 30,000.
+Placement of P3 gave 31,532 placed cells (0.722 mm2, 52.2% of the core with
+the SRAMs), of which 4,399 are repair buffers and 1,345 are tie cells. Most
+tie cells hold the SRAMs' BIST and byte-mask inputs, one cell a bit. At six
+lanes the chip lies nearest the 32,000 placed cells of the specification, so
+LANES is 6. Five lanes would remove about 1,900 cells. The choice is checked
+again at RTL freeze, with the clock trees and hold buffers counted.
 
 3 Outline
 =========
