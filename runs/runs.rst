@@ -59,4 +59,5 @@ run.
 =========
 
 The record of each run gives the tool's lines, the cause found and the fix
-that followed. P1 to P3 are in placement.rst.
+that followed. P1 to P3 are in placement.rst, and the function run F1 in
+function.rst.

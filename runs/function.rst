@@ -1,0 +1,65 @@
+=====================================
+Function Run F1
+=====================================
+
+1 Result
+========
+
+F1 ran ``signoff run signoff/msap_chip.toml --only
+lock,design,bench,coverage,mutants`` on the RTL of commit aac3fd2, with the
+eleven bench runs of design.json. The tool's lines are below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 69 s
+   PASS  mutants      2 of 2 items passed, 514 s
+   figures: bench_sweep_cycles=8292
+
+The bench's own build of the same RTL measured 22.5 s of simulation for all
+eleven runs, within the 40 s that the mutants allow. Coverage reached 100% of
+lines and 99.6% of branches. The missed branch is the test-mode arm of
+reset_sync, which the functional bench holds low.
+
+2 Surviving Mutants
+===================
+
+The mutant check passed with 26 of 30 drawn over all modules and 17 of 20 in
+control logic. Eighteen mutants were set aside by the tool's rule (idle RAM
+pins, unused reads, scan mode). The survivors are listed below. Each still
+needs a better test, and none has been removed by a change to the design.
+
+.. list-table:: Survivors of F1
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why the bench misses it
+   * - 9
+     - A clock gate's test enable stuck at 0
+     - Seen only in scan mode, which the functional bench never enters
+   * - 12
+     - A delay-table read enable stuck at 1
+     - An extra read of an idle table changes no output
+   * - 16
+     - One buffered energy register without a reset
+     - The register is always written before it is read
+   * - 26
+     - out_valid stuck at 1 in the output stage's fill count
+     - Lowers the output rate only, which the specification does not bound
+   * - 94
+     - The sampled board toggle without a reset
+     - The phase is found again within two CLK cycles of reset
+   * - 100
+     - One bit of the front end's rotation count inverted while it holds
+     - The count is reloaded before its value is used
+   * - 105
+     - The final-sweep condition of the tracker's node register stuck at 0
+     - The register is written again before its value is used
+
+Mutant 26 can be caught once the specification bounds the output rate with
+out_ready held high, and mutant 9 by the scan shift simulation of the final
+netlist. The others change no value at the pins in functional mode, so a test
+for them needs the internal state that the bench cannot see.
