@@ -36,7 +36,7 @@ needs a better test, and none has been removed by a change to the design.
 
    * - Mutant
      - Change
-     - Why the bench misses it
+     - Why the bench misses it (reasoned from the RTL, not proved)
    * - 9
      - A clock gate's test enable stuck at 0
      - Seen only in scan mode, which the functional bench never enters
