@@ -148,3 +148,8 @@ picture: place
 	printf 'read_db $(BUILD)/place.odb\nwrite_def $(BUILD)/place.def\n' > $(BUILD)/picture.tcl
 	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
 	$(PYTHON_EXE) scripts/layout_png.py $(BUILD)/place.def runs/placement.png 640
+
+# =============================================================================
+# Clock trees, routing and finishing
+# =============================================================================
+include flow/backend.mk

@@ -24,6 +24,13 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # =============================================================================
+# Design rules
+# =============================================================================
+# The kit's cells are characterized for a fanout of eight. Without the bound,
+# repair leaves the scan enable and reset nets of about 8,200 pins unbuffered.
+set_max_fanout 8 [current_design]
+
+# =============================================================================
 # Board input bus, system-synchronous on CLK_BRD at the pin
 # =============================================================================
 set bus_inputs [get_ports {in_data[*] in_valid in_sop}]

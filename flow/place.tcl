@@ -39,6 +39,11 @@ write_db $build/3_1_global_place.odb
 # Design repair
 # =============================================================================
 estimate_parasitics -placement
+
+# The test pins are constants under the mode's case analysis, and repair
+# leaves constant nets alone, so the scan enable and reset bypass nets of
+# about 8,200 pins would stay unbuffered. Repair runs with both pins free.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 
 # =============================================================================

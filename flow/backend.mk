@@ -1,0 +1,79 @@
+# =============================================================================
+# backend.mk: clock trees, routing, finishing and their checks
+# =============================================================================
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_SCRIPTS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT    := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_SIZE       := $(shell sed -n 's/^set die_size *\([0-9.]*\)/\1/p' flow/config.tcl)
+
+.PHONY: cts route finish clock-report clock-report-fault tm2-spacing tm2-spacing-fault
+
+# =============================================================================
+# Clock trees and post-tree repair
+# =============================================================================
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(CONFIG) $(CONSTRAINTS),\
+	    $(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log 2>&1)
+
+# =============================================================================
+# Global and detailed route
+# =============================================================================
+route: cts
+	$(call stage,route,$(BUILD)/4_cts.odb flow/route.tcl $(CONFIG) $(CONSTRAINTS),\
+	    $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1)
+
+# =============================================================================
+# Fill, seal ring and GDS
+# =============================================================================
+# The kit's filler script fills only inside a seal ring, so the ring goes in
+# first. Its Activ and poly fill is left out, since on a die of this size it
+# runs for hours.
+finish: route
+	$(call stage,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/finish_gds.py $(CONFIG),\
+	    $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 && \
+	    $(KLAYOUT_PYTHON) flow/finish_gds.py $(BUILD)/final.def $(BUILD)/final_cells.gds >> $(BUILD)/finish.log 2>&1 && \
+	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	        -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
+	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/final.gds -rd no_activ \
+	        $(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
+	    rm -f $(BUILD)/final_cells.gds $(BUILD)/final_sealed.gds)
+
+# =============================================================================
+# Clock insertion and spread
+# =============================================================================
+clock-report: finish
+	python3 scripts/clock_report.py $(BUILD)/final.odb --json $(BUILD)/clock_report.json
+
+# With the insertion limit cut to 1 ns, the same database must fail on it.
+clock-report-fault: finish
+	@set +e; \
+	python3 scripts/clock_report.py $(BUILD)/final.odb --corners slow --modes func --insertion 1.0 \
+	    > $(BUILD)/clock_report_fault.txt 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/clock_report_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL func slow: insertion" $(BUILD)/clock_report_fault.txt; then \
+	    echo "clock-report-fault: the tightened limit was caught"; \
+	else \
+	    echo "clock-report-fault: the tightened limit was not caught (exit $$status)"; exit 1; \
+	fi
+
+# =============================================================================
+# Wide TopMetal2 spacing
+# =============================================================================
+tm2-spacing: finish
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(BUILD)/final.gds
+
+# Two 10 um bars 4 um apart, between two straps over the south table, must
+# fail the check.
+tm2-spacing-fault: finish
+	@set +e; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(BUILD)/final.gds \
+	    --add-bar 1400,440,1500,450 --add-bar 1400,454,1500,464 > $(BUILD)/tm2_spacing_fault.txt 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/tm2_spacing_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL spacing 4.000 um" $(BUILD)/tm2_spacing_fault.txt; then \
+	    echo "tm2-spacing-fault: the added bars were caught"; \
+	else \
+	    echo "tm2-spacing-fault: the added bars were not caught (exit $$status)"; exit 1; \
+	fi
