@@ -90,3 +90,41 @@ The figures before and after the region are compared below.
 
 Not checked at these runs: hold, clock trees, routing, and the stitched scan
 chains.
+
+4 P4: buffered test-pin nets
+============================
+
+Global routing after P3 reported the scan enable as one unbuffered net.
+
+.. code-block:: text
+
+   [WARNING GRT-0281] Net core_scan_en has a large fanout of 8252 terminals.
+
+The mode's case analysis makes scan_en and test_mode constants, and repair
+leaves constant nets alone, so the scan enable and the reset bypass kept
+their 8,200-pin nets. A fanout bound in the SDC alone changed nothing (the
+same 31,532 cells). P4 lifts the case analysis on the two test pins for
+repair_design and bounds fanout at the kit's eight.
+
+.. list-table:: P3 against P4
+   :header-rows: 1
+
+   * - Figure
+     - P3
+     - P4
+   * - Func WNS (ns)
+     - +0.478
+     - +0.412
+   * - Shift WNS (ns)
+     - -0.586
+     - -0.685
+   * - Placed cells
+     - 31,532
+     - 33,032
+   * - Utilization
+     - 52.2%
+     - 52.4%
+
+The shift miss is still the flow's own 10 ns bound from the rst_n pad to the
+register resets, now through a buffered tree. Placement runs no timing
+repair, so the miss is carried to the post-tree repair.

@@ -54,10 +54,41 @@ run.
      - Not run
      - 0.722
      - 31,532
+   * - P4
+     - Detailed placement
+     - +0.412
+     - 0
+     - -0.685
+     - Not run
+     - Not run
+     - Not run
+     - 0.733
+     - 33,032
+   * - C1
+     - Clock trees and post-tree repair
+     - +0.371
+     - 0
+     - Not recorded
+     - +0.050 slow, +0.053 fast
+     - Not run
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - G1
+     - Global route, stopped
+     - -4.509
+     - Not recorded
+     - Not recorded
+     - -0.371 slow, -0.844 fast
+     - 4,623 to 13,683
+     - Not run
+     - Not recorded
+     - Not recorded
+
 
 2 Records
 =========
 
 The record of each run gives the tool's lines, the cause found and the fix
 that followed. P1 to P3 are in placement.rst, and the function run F1 in
-function.rst.
+function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst.
