@@ -74,9 +74,9 @@ overflow is listed below.
      - 4,623
 
 At adjustment 0, 72% of the overflow lies in grid cells of no capacity over
-the ring banks. The SRAMs block Metal1 to Metal4, and Metal4 is the only
-vertical layer below the grid's Metal5, so nets that cross a row of banks
-must use the two 50 um gaps or the row ends. The floorplan has to give those
+the ring banks. The SRAMs block Metal1 to Metal4, so over a bank only
+Metal5 is free, which runs east to west. Nets that cross a row of banks north
+to south must use the two 50 um gaps or the row ends. The floorplan has to give those
 nets more room, for example by wider gaps between the banks or by keeping
 logic that talks across the rows on one side. Timing read at this overflow
 (slow setup -4.509 ns, hold -0.844 ns at fast) is not meaningful. No detailed

@@ -8,28 +8,29 @@ the node's own travel times, and reports the largest stack of a step as an
 event. The chip is implemented flat as `msap_chip`: about 32,000 cells, six
 stacking lanes, ten SRAMs and a ring of 63 pads.
 
-![Placement of msap_chip, run P3](runs/placement.png)
+![Placement of msap_chip, run P4](runs/placement.png)
 
 ## Status
 
-The design is placed and not yet signed off. Clock trees, routing, the sealed
-and filled GDS and the full sign-off run are the next work. The figures below
-come from commit 4023c5b (run P3 of runs/runs.rst) and from the function
-checks of `signoff run --only lock,design,bench,coverage,mutants` at commit
-aac3fd2.
+The design is placed and not yet signed off. A first clock tree (run C1)
+misses its insertion and spread limits, and global routing (run G1) does not
+converge, because nets that cross the rows of ring banks have too little room.
+No routed database, GDS or full sign-off run exists yet. The figures below
+come from runs P4 and C1 of runs/runs.rst and from the function checks of
+`signoff run --only lock,design,bench,coverage,mutants` (run F1).
 
 | Target (implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.478 ns, placement parasitics, ideal clocks | P3 |
-| Setup at slow, scan shift | 0 ns | -0.586 ns, on the rst_n bound | P3 |
-| Hold at slow and fast, 50 ps uncertainty | 0 ns | Not run | |
+| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.412 ns at placement, ideal clocks; +0.371 ns after the tree | P4, C1 |
+| Setup at slow, scan shift | 0 ns | -0.685 ns, on the flow's rst_n bound | P4 |
+| Hold at slow and fast, 50 ps uncertainty | 0 ns | +0.050 slow, +0.053 fast, placement parasitics after the tree | C1 |
 | Board I/O budgets on CLK_BRD | Section Targets | Not run | |
-| Insertion delay, clock pad to every flop and SRAM | 3.5 ns | Not run | |
-| Clock skew over both clocks | 0.7 ns | Not run | |
-| Starting utilization | 53% | 52.2% | P3 |
+| Insertion delay, clock pad to every flop and SRAM | 3.5 ns | 4.884 ns at slow, missed | C1 |
+| Clock skew over both clocks | 0.7 ns | 2.840 ns at slow, missed | C1 |
+| Starting utilization | 53% | 52.4% | P4 |
 | Static IR drop per core rail | 3% | Not run | |
-| Sweep within one step | 22,000 CLK cycles | 8,292 (last sample byte to first event byte) | bench, workload |
-| Placed cells | about 32,000 | 31,532 | P3 |
+| Sweep within one step | 22,000 CLK cycles | 8,292 (last sample byte to first event byte) | F1, workload |
+| Placed cells | about 32,000 | 33,032 before the tree | P4 |
 
 Only `SIGNOFF PASS` from the full run counts as signed off. The chip is flat,
 so sign-off's timing is flat timing.
@@ -58,6 +59,7 @@ kit in `$PDK_ROOT`. `build/` holds every result and is never committed.
 |---|---|
 | `make test` | The CI checks: bench, coverage and mutants, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
 | `make place` | Synthesis, floorplan, scan replacement, power grid and placement in build/msap_chip |
+| `make cts`, `make route`, `make finish` | Clock trees with post-tree repair, routing, fill, seal ring and GDS (route does not converge yet) |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make picture` | Redraws runs/placement.png from the placed database |
 
