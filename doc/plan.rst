@@ -245,9 +245,12 @@ pad, 3.0 ns in the tree, 0.5 ns in the register and 4.2 ns in the output pad,
 7 Power
 =======
 
-The grid uses Metal5, TopMetal1 and TopMetal2. A core ring on the top metals
-joins the pad ring's supply, TopMetal2 straps run north to south and TopMetal1
-straps east to west, and Metal5 straps cross the SRAMs' Metal4 supply pins.
+The grid uses Metal5, TopMetal1 and TopMetal2. A core ring of 10 um on the
+top metals joins the pad ring's supply, 4 um TopMetal1 straps run north to
+south and TopMetal2 straps east to west, and Metal5 straps cross the SRAMs'
+Metal4 supply pins. The straps follow the kit's preferred directions, because
+pdngen could not join the rings with TopMetal2 running north to south
+(PDN-0179).
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um, in the rings too. Static IR drop is limited to 3% (36 mV) on
 each core rail, fed from the ten VDD and ten VSS pads.
