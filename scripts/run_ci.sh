@@ -24,9 +24,10 @@ record() {
     fi
 }
 
-# Bench, coverage and mutants, beside the flow
-make --no-print-directory test-function > "$LOGS/function.log" 2>&1 &
-function_job=$!
+# Bench, coverage and mutants, alone on the machine: a mutant whose proof
+# runs out of time under the flow's load counts as a survivor
+make --no-print-directory test-function > "$LOGS/function.log" 2>&1
+record function $?
 
 # Flow through placement and its checks
 make --no-print-directory place > "$LOGS/place.log" 2>&1
@@ -41,9 +42,6 @@ record early $?
 # Four-state reset check and its failing case
 make --no-print-directory test-xcheck > "$LOGS/xcheck.log" 2>&1
 record xcheck $?
-
-wait "$function_job"
-record function $?
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
