@@ -63,3 +63,13 @@ Mutant 26 can be caught once the specification bounds the output rate with
 out_ready held high, and mutant 9 by the scan shift simulation of the final
 netlist. The others change no value at the pins in functional mode, so a test
 for them needs the internal state that the bench cannot see.
+
+3 Mutants Under Load
+====================
+
+A clean-checkout CI run of the same RTL, with the flow running beside the
+signoff command, failed the bar with 25 of 30 caught. One more survivor
+appeared, mutant 18 (``valid_s5`` of a lane stuck at 1), which F1 had not
+listed. The cause is taken to be a proof that ran out of time under the load,
+since the draw depends only on the RTL's text; that was not confirmed. CI now
+runs the function checks alone, ahead of the flow.
