@@ -146,7 +146,8 @@ are both high. While out_valid is high, out_data and out_valid hold until the
 byte is taken. out_ready goes from its pad to the output stage without a
 register, so a byte is taken at the edge at which the controller shows
 out_ready, and the next byte can follow at the next edge. Every byte is
-presented exactly once and in order. The bus has no framing signal, so the
+presented exactly once and in order, and with out_ready held high the ten
+bytes of a packet are taken within 14 CLK_BRD cycles of its first byte. The bus has no framing signal, so the
 controller counts 10 bytes a packet from reset.
 
 out_irq is high at every edge at which out_valid is high, falls at most two

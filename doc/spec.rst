@@ -259,7 +259,8 @@ CLK_BRD. A byte is taken at each CLK_BRD rising edge at which out_valid and
 out_ready are both high. While out_valid is high and out_ready low, out_data
 and out_valid hold. Every byte is presented exactly once and in order, and the
 bus has no framing signal, so packets are told apart by counting bytes from
-reset.
+reset. When out_ready stays high from the first byte of a packet to its last,
+the last byte is taken at most 14 CLK_BRD cycles after the first.
 
 The output packet types are listed below.
 

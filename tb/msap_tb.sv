@@ -10,6 +10,7 @@ module msap_tb;
   // Command words and expected-entry kinds (model/gen_cases.py)
   // ===========================================================================
 
+  localparam int         RATE_SPAN   = 14;
   localparam logic [3:0] OP_END      = 4'h0;
   localparam logic [3:0] OP_BYTES    = 4'h1;
   localparam logic [3:0] OP_IDLE     = 4'h2;
@@ -100,6 +101,9 @@ module msap_tb;
   int          last_take   = -1;
   int          last_irq    = -1;
   int          taken       = 0;
+  int          packet_first = 0;
+  bit          packet_stall = 1'b0;
+  int          packet_span  = 0;
 
   bit          held_valid  = 1'b0;
   logic [7:0]  held_data   = 8'h00;
@@ -239,9 +243,20 @@ module msap_tb;
         fail($sformatf("entry %0d byte %0d is %02h, expected %02h (packet %020h)", entry,
                        byte_index, value, byte_of(entry, byte_index), expected[entry][79:0]));
     end
+    if (byte_index == 0) begin
+      packet_first = brd_edges;
+      packet_stall = 1'b0;
+    end
     taken      = taken + 1;
     last_take  = brd_edges;
     byte_index = byte_index + 1;
+    if (byte_index == 10 && !packet_stall) begin
+      if (brd_edges - packet_first > packet_span)
+        packet_span = brd_edges - packet_first;
+      if (brd_edges - packet_first > RATE_SPAN)
+        fail($sformatf("a packet took %0d CLK_BRD cycles with out_ready high, %0d allowed",
+                       brd_edges - packet_first, RATE_SPAN));
+    end
     if (byte_index == 10) begin
       entry      = entry + count;
       byte_index = 0;
@@ -290,6 +305,8 @@ module msap_tb;
           sweep_max = 2 * (brd_edges - starts[start_head % MEASURE_DEPTH]);
         start_head = start_head + 1;
       end
+      if (byte_index != 0 && !ready)
+        packet_stall = 1'b1;
       if (valid && ready)
         take_byte(data);
       if (irq)
@@ -439,6 +456,8 @@ module msap_tb;
       $display("FIGURE sweep_cycles %0d", sweep_max);
     $display("run %s: %0d output bytes checked over %0d CLK_BRD edges", test_name, taken,
              brd_edges);
+    $display("run %s: longest packet with out_ready high took %0d CLK_BRD cycles", test_name,
+             packet_span);
     $display("BENCH PASS");
     $finish;
   endtask
