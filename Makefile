@@ -77,9 +77,11 @@ pdn: scan
 # Placement
 # =============================================================================
 place: pdn
-	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/report_timing.tcl flow/place_report.py \
-	    $(PLAN) $(CONFIG) $(CONSTRAINTS),\
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/place_detail.tcl flow/report_timing.tcl \
+	    flow/place_report.py $(PLAN) $(CONFIG) $(CONSTRAINTS),\
 	    $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 && \
+	    cp $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_scan_chains.odb && \
+	    $(OPENROAD) flow/place_detail.tcl >> $(BUILD)/place.log 2>&1 && \
 	    MODE=func  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_func.log 2>&1 && \
 	    MODE=shift $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_shift.log 2>&1 && \
 	    $(OPENROAD_PY) flow/place_report.py $(BUILD)/place.odb > $(BUILD)/place_report.txt 2>&1 && \

@@ -80,6 +80,8 @@ LANE_PATTERN    = r"u_stack_lane\[\d+\]"
 SPINE_UNITS     = (LANE_PATTERN, r"u_core\.u_read_xbar\.")
 TARGET_UTIL_PCT = 53.0
 
+REGIONS         = {"spine": (SPINE, SPINE_UNITS)}
+
 # Soft blockages fill the gaps between ring banks, so the global placer leaves
 # them to the routes into the spine. The trunk gap is one of them and admits
 # the clock buffers that legalization puts there.

@@ -10,8 +10,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_plan import (CHANNEL_BLOCKAGES, SPINE, SPINE_UNITS, SRAM_HALO, SRAM_PLACES,
-                         find_srams, pin_face)
+from layout_plan import CHANNEL_BLOCKAGES, REGIONS, SRAM_HALO, SRAM_PLACES, find_srams, pin_face
 
 tech = Tech()
 design = Design(tech)
@@ -90,23 +89,24 @@ for x1, y1, x2, y2 in CHANNEL_BLOCKAGES:
     print(f"soft blockage ({x1:.2f}, {y1:.2f}) to ({x2:.2f}, {y2:.2f}) um in the core")
 
 # =============================================================================
-# Spine region
+# Regions
 # =============================================================================
 # The placer keeps other cells out of an inclusive region too, which leaves
 # the spine to the lanes and the crossbar.
-region = odb.dbRegion_create(block, "spine")
-region.setRegionType("INCLUSIVE")
-x1, y1, x2, y2 = SPINE
-odb.dbBox_create(region, core.xMin() + dbu(x1), core.yMin() + dbu(y1), core.xMin() + dbu(x2), core.yMin() + dbu(y2))
-group = odb.dbGroup_create(region, "spine")
-units = [re.compile(pattern) for pattern in SPINE_UNITS]
-members = 0
-for inst in block.getInsts():
-    if inst.getMaster().getType() == "CORE" and any(unit.search(inst.getName().replace("\\", "")) for unit in units):
-        group.addInst(inst)
-        members += 1
-if members == 0:
-    sys.exit("macros.py: no lane or crossbar cell found for the spine")
-print(f"spine region ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um in the core, {members} cells")
+for name, (box, patterns) in REGIONS.items():
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("INCLUSIVE")
+    x1, y1, x2, y2 = box
+    odb.dbBox_create(region, core.xMin() + dbu(x1), core.yMin() + dbu(y1), core.xMin() + dbu(x2), core.yMin() + dbu(y2))
+    group = odb.dbGroup_create(region, name)
+    units = [re.compile(pattern) for pattern in patterns]
+    members = 0
+    for inst in block.getInsts():
+        if inst.getMaster().getType() == "CORE" and any(unit.search(inst.getName().replace("\\", "")) for unit in units):
+            group.addInst(inst)
+            members += 1
+    if members == 0:
+        sys.exit(f"macros.py: no cell found for the {name} region")
+    print(f"{name} region ({x1:.0f}, {y1:.0f}) to ({x2:.0f}, {y2:.0f}) um in the core, {members} cells")
 
 design.writeDb(sys.argv[2])

@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl: global placement, design repair and detailed placement
+# place.tcl: ties and global placement in the regions
 # =============================================================================
 
 source flow/config.tcl
@@ -29,31 +29,34 @@ foreach term [[ord::get_db_block] getBTerms] {
 repair_tie_fanout -separation 5.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# A ring bank's pins face the spine, so the ties of its unused inputs join the
+# spine group. Outside it they were placed halfway up the gaps between banks,
+# and their nets crossed the banks, where Metal2 to Metal4 are blocked.
+set block [ord::get_db_block]
+set spine [$block findGroup spine]
+set bank_ties 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal]} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getName] eq $ring_bank_macro} {
+                $spine addInst $inst
+                incr bank_ties
+                break
+            }
+        }
+    }
+}
+puts "ring bank ties in the spine: $bank_ties"
+
 # =============================================================================
 # Global placement
 # =============================================================================
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 write_db $build/3_1_global_place.odb
-
-# =============================================================================
-# Design repair
-# =============================================================================
-estimate_parasitics -placement
-
-# The test pins are constants under the mode's case analysis, and repair
-# leaves constant nets alone, so the scan enable and reset bypass nets of
-# about 8,200 pins would stay unbuffered. Repair runs with both pins free.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
-
-# =============================================================================
-# Detailed placement
-# =============================================================================
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supply_pins
-
-report_design_area
-write_db $build/place.odb

@@ -113,19 +113,16 @@ for planned in CHANNEL_BLOCKAGES:
     found = blockages.get(tuple(round(value, 2) for value in planned))
     report(found is not None and found.isSoft(), "blockage", f"{planned} {'soft' if found and found.isSoft() else 'missing'}")
 
-regions = {region.getName(): region for region in block.getRegions()}
-spine = regions.get("spine")
-boxes = [(round(microns(box.xMin() - core.xMin()), 2), round(microns(box.yMin() - core.yMin()), 2),
-          round(microns(box.xMax() - core.xMin()), 2), round(microns(box.yMax() - core.yMin()), 2))
-         for box in spine.getBoundaries()] if spine else []
+# The spine region steers global placement and is removed before repair, so
+# the centres of the placed cells are held to its box here.
 units_in_spine = [re.compile(pattern) for pattern in SPINE_UNITS]
 unit_cells = [inst for inst in cells if any(unit.search(inst.getName().replace("\\", "")) for unit in units_in_spine)]
 x1, y1, x2, y2 = SPINE
 outside = [inst.getName() for inst in unit_cells
-           if not (x1 <= microns(inst.getBBox().xMin() - core.xMin()) and microns(inst.getBBox().xMax() - core.xMin()) <= x2 and
-                   y1 <= microns(inst.getBBox().yMin() - core.yMin()) and microns(inst.getBBox().yMax() - core.yMin()) <= y2)]
-report(boxes == [tuple(SPINE)] and unit_cells and not outside, "spine region",
-       f"{boxes}, {len(unit_cells) - len(outside)} of {len(unit_cells)} lane and crossbar cells inside")
+           if not (x1 <= microns((inst.getBBox().xMin() + inst.getBBox().xMax()) // 2 - core.xMin()) <= x2 and
+                   y1 <= microns((inst.getBBox().yMin() + inst.getBBox().yMax()) // 2 - core.yMin()) <= y2)]
+report(unit_cells and not outside, "spine",
+       f"{len(unit_cells) - len(outside)} of {len(unit_cells)} lane and crossbar cells inside {SPINE}, first outside {outside[:2]}")
 
 # =============================================================================
 # Pads
@@ -187,22 +184,45 @@ if arguments.unstitched:
     print("SKIP chains not stitched yet, so their count and balance are unchecked")
     skipped = 1
 else:
+    # Each chain runs from its in_data pad along SCD and Q, through the lockup
+    # latch, into the shift mux in front of its out_data pad.
     lengths = []
+    ends = []
+    forks = []
+    on_chains = set()
     for bit in range(SCAN_CHAINS):
         pad = block.findInst(f"u_pad_in_data_{bit}")
         net = pad.findITerm("p2c").getNet() if pad else None
+        out_pad = block.findInst(f"u_pad_out_data_{bit}")
+        out_net = out_pad.findITerm("c2p").getNet() if out_pad else None
         visited = 0
-        while net is not None and visited <= len(flops):
-            step = next((iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"), None)
-            if step is None:
+        ended = False
+        seen = set()
+        while net is not None and net.getId() not in seen:
+            seen.add(net.getId())
+            steps = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD" or
+                     (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("sg13g2_dl"))]
+            if len(steps) > 1:
+                forks.append(net.getName())
+            if not steps:
+                muxes = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "A1"]
+                ended = out_net is not None and any(
+                    mux.findITerm("X") is not None and mux.findITerm("X").getNet() == out_net and
+                    mux.findITerm("S") is not None and mux.findITerm("S").getNet() == scan_net for mux in muxes)
                 break
-            visited += 1
-            q_pin = step.getInst().findITerm("Q")
+            inst = steps[0].getInst()
+            if steps[0].getMTerm().getName() == "SCD":
+                visited += 1
+                on_chains.add(inst.getName())
+            q_pin = inst.findITerm("Q")
             net = q_pin.getNet() if q_pin else None
         lengths.append(visited)
+        ends.append(ended)
+    off_chains = [inst.getName() for inst in flops if inst.getName() not in on_chains]
     balanced = lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) <= CHAIN_BALANCE * max(lengths)
-    report(balanced and sum(lengths) == len(flops) and not open_inputs, "chains",
-           f"lengths {lengths}, {len(open_inputs)} open scan inputs")
+    report(balanced and all(ends) and not forks and not off_chains and not open_inputs, "chains",
+           f"lengths {lengths}, ending at their out_data pads {ends}, {len(off_chains)} scan flops off the "
+           f"chains, forks {forks[:2]}, {len(open_inputs)} open scan inputs")
 
 # =============================================================================
 # Routing layers
