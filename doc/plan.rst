@@ -186,6 +186,14 @@ keep logic out of the mouths of the channels between SRAMs, and the 50 um gap
 between u_ring_bank[3] and u_ring_bank[4] (x 1,042 to 1,092) is kept for the
 clock trunks and the record bus.
 
+The spine is a placement region for global placement only. The lanes, the
+crossbar and the tie cells of the ring banks' unused inputs are its members,
+since the banks' pins face it. The region is removed before design repair, so
+that repair buffers and later clock and hold buffers are legalized where they
+are put. While it held, the legalizer pushed the repair buffers of lane nets
+into the gaps between banks, and their nets crossed the banks, over which
+only Metal5 is free (run G1).
+
 5 Pads
 ======
 

@@ -51,9 +51,30 @@ if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
 # =============================================================================
 # Detailed route
 # =============================================================================
+# place_io_terminals gives each signal port a pin on its bond pad and one on
+# the pad cell's pad tab below it. The detailed router takes one pin a port
+# (DRT-0302), so the tab's pin goes, and the bond pad's stays for the label.
+set block [ord::get_db_block]
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ne "SIGNAL" || [llength [$term getBPins]] < 2} {
+        continue
+    }
+    set kept ""
+    foreach pin [$term getBPins] {
+        set box  [lindex [$pin getBoxes] 0]
+        set area [expr {double([$box getDX]) * [$box getDY]}]
+        if {$kept eq "" || $area > [lindex $kept 1]} {
+            set kept [list $pin $area]
+        }
+    }
+    foreach pin [$term getBPins] {
+        if {$pin ne [lindex $kept 0]} {
+            odb::dbBPin_destroy $pin
+        }
+    }
+}
+
 detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer    Metal5 \
     -droute_end_iter      64 \
     -output_drc           $build/reports/route_drc.rpt \
     -verbose              1
