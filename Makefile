@@ -37,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-fault clean-flow
+.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-fault scan-shift scan-shift-fault clean-flow
 
 # =============================================================================
 # Synthesis
@@ -77,10 +77,11 @@ pdn: scan
 # Placement
 # =============================================================================
 place: pdn
-	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/place_detail.tcl flow/report_timing.tcl \
-	    flow/place_report.py $(PLAN) $(CONFIG) $(CONSTRAINTS),\
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl flow/scan_stitch.py flow/place_detail.tcl \
+	    flow/report_timing.tcl flow/place_report.py $(PLAN) $(CONFIG) $(CONSTRAINTS),\
 	    $(OPENROAD) flow/place.tcl > $(BUILD)/place.log 2>&1 && \
-	    cp $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_scan_chains.odb && \
+	    $(OPENROAD_PY) flow/scan_stitch.py $(BUILD)/3_1_global_place.odb $(BUILD)/3_2_scan_chains.odb \
+	        >> $(BUILD)/place.log 2>&1 && \
 	    $(OPENROAD) flow/place_detail.tcl >> $(BUILD)/place.log 2>&1 && \
 	    MODE=func  $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_func.log 2>&1 && \
 	    MODE=shift $(OPENROAD) flow/report_timing.tcl > $(BUILD)/timing_shift.log 2>&1 && \
@@ -88,18 +89,16 @@ place: pdn
 	    cat $(BUILD)/reports/timing_summary_*.txt $(BUILD)/place_report.txt)
 
 # =============================================================================
-# Floorplan check
+# Floorplan and scan checks
 # =============================================================================
-# The chains are stitched after global placement by a later stage of the
-# flow, so until then the check holds every scan input open.
 check-floorplan: place
-	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb --unstitched
+	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb
 
 # A copy of the database with u_ring_bank[4] turned to R0 must fail the
 # check on that SRAM alone, and a crash counts as a failure of this target.
 check-floorplan-fault: place
 	@set +e; \
-	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb --unstitched --rotate u_ring_bank:4 \
+	$(OPENROAD_PY) scripts/check_floorplan.py $(BUILD)/place.odb --rotate u_ring_bank:4 \
 	    > $(BUILD)/check_floorplan_fault.txt 2>&1; \
 	status=$$?; \
 	cat $(BUILD)/check_floorplan_fault.txt; \
@@ -107,6 +106,24 @@ check-floorplan-fault: place
 	    echo "check-floorplan-fault: the turned SRAM was caught"; \
 	else \
 	    echo "check-floorplan-fault: the turned SRAM was not caught (exit $$status)"; exit 1; \
+	fi
+
+# Scan shift through all eight chains of the final netlist
+scan-shift: finish
+	python3 scripts/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan_shift
+
+# Two neighbouring scan inputs swapped on chain 3 must fail that chain alone.
+scan-shift-fault: finish
+	@set +e; \
+	python3 scripts/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan_shift_fault --break-chain 3 \
+	    > $(BUILD)/scan_shift_fault.txt 2>&1; \
+	status=$$?; \
+	cat $(BUILD)/scan_shift_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL chain 3:" $(BUILD)/scan_shift_fault.txt && \
+	    grep -q "^scan_shift: 7 passed, 1 failed$$" $(BUILD)/scan_shift_fault.txt; then \
+	    echo "scan-shift-fault: the broken link was caught"; \
+	else \
+	    echo "scan-shift-fault: the broken link was not caught (exit $$status)"; exit 1; \
 	fi
 
 clean-flow:

@@ -185,7 +185,32 @@ if arguments.unstitched:
     skipped = 1
 else:
     # Each chain runs from its in_data pad along SCD and Q, through the lockup
-    # latch, into the shift mux in front of its out_data pad.
+    # latch, into the shift mux in front of its out_data pad. Repair and hold
+    # buffers on the way are walked through.
+    buffer_cells = ("sg13g2_buf_", "sg13g2_dlygate")
+
+    def loads_of(net):
+        nets = [net]
+        loads = []
+        while nets:
+            for iterm in nets.pop().getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                output = iterm.getInst().findITerm("X")
+                if iterm.getInst().getMaster().getName().startswith(buffer_cells) and output.getNet():
+                    nets.append(output.getNet())
+                else:
+                    loads.append(iterm)
+        return loads
+
+    def source_of(net):
+        for _ in range(64):
+            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None) if net else None
+            if driver is None or not driver.getInst().getMaster().getName().startswith(buffer_cells):
+                return net
+            net = driver.getInst().findITerm("A").getNet()
+        return net
+
     lengths = []
     ends = []
     forks = []
@@ -193,22 +218,30 @@ else:
     for bit in range(SCAN_CHAINS):
         pad = block.findInst(f"u_pad_in_data_{bit}")
         net = pad.findITerm("p2c").getNet() if pad else None
+        # The chain begins behind an AND gate whose other input is scan_en.
+        gates = [iterm.getInst() for iterm in (loads_of(net) if net else [])
+                 if iterm.getInst().getMaster().getName().startswith("sg13g2_and2") and scan_net is not None and
+                 any(other.getNet() is not None and source_of(other.getNet()).getId() == scan_net.getId()
+                     for other in iterm.getInst().getITerms() if other.isInputSignal() and other.getId() != iterm.getId())]
+        net = gates[0].findITerm("X").getNet() if len(gates) == 1 else None
         out_pad = block.findInst(f"u_pad_out_data_{bit}")
-        out_net = out_pad.findITerm("c2p").getNet() if out_pad else None
+        out_pin = out_pad.findITerm("c2p") if out_pad else None
         visited = 0
         ended = False
         seen = set()
         while net is not None and net.getId() not in seen:
             seen.add(net.getId())
-            steps = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD" or
+            loads = loads_of(net)
+            steps = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD" or
                      (iterm.getMTerm().getName() == "D" and iterm.getInst().getMaster().getName().startswith("sg13g2_dl"))]
             if len(steps) > 1:
                 forks.append(net.getName())
             if not steps:
-                muxes = [iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "A1"]
-                ended = out_net is not None and any(
-                    mux.findITerm("X") is not None and mux.findITerm("X").getNet() == out_net and
-                    mux.findITerm("S") is not None and mux.findITerm("S").getNet() == scan_net for mux in muxes)
+                muxes = [iterm.getInst() for iterm in loads if iterm.getMTerm().getName() == "A1"]
+                ended = out_pin is not None and scan_net is not None and any(
+                    mux.findITerm("X").getNet() is not None and
+                    out_pin.getId() in [iterm.getId() for iterm in loads_of(mux.findITerm("X").getNet())] and
+                    source_of(mux.findITerm("S").getNet()).getId() == scan_net.getId() for mux in muxes)
                 break
             inst = steps[0].getInst()
             if steps[0].getMTerm().getName() == "SCD":
