@@ -172,3 +172,4 @@ picture: place
 # Clock trees, routing and finishing
 # =============================================================================
 include flow/backend.mk
+include flow/signoff.mk
