@@ -79,5 +79,20 @@ detailed_route \
     -output_drc           $build/reports/route_drc.rpt \
     -verbose              1
 
+# =============================================================================
+# Antennas on the routed layout
+# =============================================================================
+# Detailed routing leaves about ten nets over the ratio (run R1). Each round
+# puts diodes on them and routes the changes again.
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp
+    check_placement
+    detailed_route \
+        -droute_end_iter      64 \
+        -output_drc           $build/reports/route_drc.rpt \
+        -verbose              1
+    incr round
+}
 check_antennas -report_file $build/reports/antenna.txt
 write_db $build/5_route.odb
