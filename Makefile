@@ -70,8 +70,9 @@ scan: floorplan
 # Power grid
 # =============================================================================
 pdn: scan
-	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(CONFIG),\
-	    $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1)
+	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl flow/pad_straps.py $(CONFIG),\
+	    $(OPENROAD) flow/pdn.tcl > $(BUILD)/pdn.log 2>&1 && \
+	    $(OPENROAD_PY) flow/pad_straps.py $(BUILD)/pdn_grid.odb $(BUILD)/pdn.odb >> $(BUILD)/pdn.log 2>&1)
 
 # =============================================================================
 # Placement

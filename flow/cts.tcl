@@ -542,10 +542,14 @@ estimate_parasitics -placement
 # leaves constant nets alone, so the scan enable and reset bypass nets would
 # stay unbuffered and the shift paths without hold repair. Repair runs with
 # both pins free.
+#
+# The margins allow for routed parasitics. With a 10% slew margin the SRAM
+# data inputs came out 5% over their limit after extraction, and with a
+# 0.05 ns hold margin the board phase sample missed hold by 0.061 ns.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold  -hold_margin 0.05 -max_buffer_percent 30
+repair_timing -hold  -hold_margin 0.10 -max_buffer_percent 30
 
 detailed_placement
 check_placement -verbose

@@ -64,4 +64,4 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-write_db $build/pdn.odb
+write_db $build/pdn_grid.odb
