@@ -3,6 +3,8 @@
 # =============================================================================
 
 SIGNOFF_OUT        := build/signoff/$(DESIGN)
+# --record renews runs/signoff.csv, which a run then compares against.
+SIGNOFF_FLAGS      ?=
 TOP_MAKEFILE       := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_STEPS      := power-sources board-pads utilization clock-report tm2-spacing scan-shift test-xcheck
 BOARD_CORNERS      := slow:slow_1p08V_125C fast:fast_1p32V_m40C
@@ -20,7 +22,7 @@ signoff: finish
 	@mkdir -p $(BUILD)/signoff
 	@set +e; \
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/signoff/signoff_run.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/signoff_run.log; \
 	status=$${PIPESTATUS[0]}; \
 	verdict=$$(grep "^SIGNOFF " $(BUILD)/signoff/signoff_run.log | tail -1); \
 	summary=$$(printf '%-14s %-5s %s' "signoff run" $$([ $$status -eq 0 ] && echo PASS || echo FAIL) "$${verdict:-no verdict}, exit $$status"); \

@@ -42,7 +42,19 @@ foreach net [[ord::get_db_block] getNets] {{
     }}
 }}
 if {{$spef ne ""}} {{
+    # The sign-off run's SPEF may use | as its divider, since the flat
+    # netlist has slashes in names.
+    set handle [open $spef]
+    set divider /
+    while {{[gets $handle line] >= 0}} {{
+        if {{[regexp {{^\*DIVIDER\s+(\S)}} $line -> divider]}} {{
+            break
+        }}
+    }}
+    close $handle
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     puts "parasitics: $spef"
 }} elseif {{$routed}} {{
     define_process_corner -ext_model_index 0 X
