@@ -128,6 +128,15 @@ corner cells. Its 16 pad sites of 80 um take 1,280 um, and the I/O fillers
 the other 1,440 um.
 The outline is fixed from the measured area at RTL freeze.
 
+At RTL freeze the outline stands as above. The scan-stitched placement of run
+P6 has 33,063 cells of 0.733 mm2, 52.4% of the core with the SRAMs. With the
+clock trees, 1,544 hold buffers, antenna diodes and the routed ECO, the
+routed chip has 37,388 standard cells of 0.837 mm2, 53.9% of the core with
+the SRAMs (scripts/utilization.py on the final database). LANES stays at 6.
+Five lanes would remove about 1,900 cells at synthesis and lengthen the sweep
+from 8,224 to 9,860 cycles, while the SRAMs keep the core within about 2% of
+its present size.
+
 4 Floorplan
 ===========
 
@@ -243,6 +252,15 @@ spread over all sinks of both clocks must stay within 0.7 ns. SRAM clock pins
 may be scheduled up to 0.5 ns ahead of the register median, which helps the
 9.0 ns table read and the 0.85 ns SRAM address hold.
 
+Below the trunk end the flow builds each tree itself (flow/cts.tcl). Each
+clock gate is moved to its registers, and each group of sinks (ungated
+registers, SRAM clock pins, the registers of each gate) gets a tree that is
+split top down into leaves of at most eight sinks within 200 um, which keeps
+the kit's fanout limit of 8. Delay cells then pad the early branches to the
+latest arrival read from the timer, and the SRAM clock pins are aimed 0.2 ns
+ahead of the registers. Run C3 of runs/ gives the reasons for each step and
+its figures.
+
 The board input hold sets the hard side of the board budget. Data can change
 2.0 ns after the pin edge while a capture register's clock arrives up to
 3.5 ns after it, so each board input register needs about 1.6 ns of delay
@@ -262,6 +280,14 @@ pdngen could not join the rings with TopMetal2 running north to south
 TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um, in the rings too. Static IR drop is limited to 3% (36 mV) on
 each core rail, fed from the ten VDD and ten VSS pads.
+
+Each core supply pad is joined to the core ring by a strap of its own, 35 to
+65 um wide, on the top metal that its ring side uses (flow/pad_straps.py).
+Where the strap meets the pad's rail or the ring on the other top metal, an
+array of TopVia2 cuts joins them. Sign-off's static IR analysis takes one
+source on each strap, listed in the [power] table of the sign-off
+configuration and written by flow/power_sources.py, so the figure includes
+the path from every pad into the grid.
 
 8 Timing Budgets
 ================
@@ -286,3 +312,21 @@ uncertainty are listed below.
      - About 6 ns of setup slack, hold by delay cells
    * - SRAM address, data and mask hold
      - 0.85 to 1.05 ns at slow, met by the early SRAM clock and delay cells
+
+9 Scan
+======
+
+Every register is a scan register, and the eight chains run from in_data[i]
+to out_data[i]. After global placement, flow/scan_stitch.py orders the
+registers by location into chains of 1,023 or 1,024 flops. The 33 CLK_BRD
+registers close chain 4 behind the lockup latch u_scan_lockup
+(sg13g2_dllrq_1, reset tied high), which holds the last CLK register's bit
+for half a cycle. No chain ends on the first stage of a reset synchronizer.
+
+Each chain head takes in_data[i] through an AND gate with scan_en, so that
+the chain's wire does not load the functional input path, and each
+out_data[i] pad is driven through a mux on scan_en from the chain's last
+register. The clock gates are sg13g2_slgcp_1 with SCE on scan_en, so they
+pass the clock in shift. scripts/scan_shift.py shifts a pattern through
+every chain of the final netlist and fails on any chain that does not return
+it.

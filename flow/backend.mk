@@ -7,7 +7,7 @@ KIT_SCRIPTS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT    := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE       := $(shell sed -n 's/^set die_size *\([0-9.]*\)/\1/p' flow/config.tcl)
 
-.PHONY: cts route finish clock-report clock-report-fault tm2-spacing tm2-spacing-fault
+.PHONY: cts route eco finish clock-report clock-report-fault tm2-spacing tm2-spacing-fault
 
 # =============================================================================
 # Clock trees and post-tree repair
@@ -24,26 +24,44 @@ route: cts
 	    $(OPENROAD) flow/route.tcl > $(BUILD)/route.log 2>&1)
 
 # =============================================================================
+# Slew and hold repair on the routed layout
+# =============================================================================
+eco: route
+	$(call stage,eco,$(BUILD)/5_route.odb flow/extract.tcl flow/eco.tcl $(CONFIG) $(CONSTRAINTS),\
+	    EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_PREFIX=$(BUILD)/route \
+	        $(OPENROAD) flow/extract.tcl > $(BUILD)/eco.log 2>&1 && \
+	    $(OPENROAD) flow/eco.tcl >> $(BUILD)/eco.log 2>&1)
+
+# =============================================================================
 # Fill, seal ring and GDS
 # =============================================================================
-# The kit's filler script fills only inside a seal ring, so the ring goes in
-# first. Its Activ and poly fill is left out, since on a die of this size it
-# runs for hours.
-finish: route
-	$(call stage,finish,$(BUILD)/5_route.odb flow/finish.tcl flow/finish_gds.py $(CONFIG),\
+# The seal ring goes in first, since the fill keeps inside it. The kit's
+# filler script is not used: its Activ and poly step runs for hours on a die
+# of this size, and without that step Activ and Metal1 stay under their
+# density limits.
+finish: eco
+	$(call stage,finish,$(BUILD)/5_2_eco.odb flow/finish.tcl flow/finish_gds.py flow/fill_gds.py $(CONFIG),\
 	    $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 && \
 	    $(KLAYOUT_PYTHON) flow/finish_gds.py $(BUILD)/final.def $(BUILD)/final_cells.gds >> $(BUILD)/finish.log 2>&1 && \
 	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	        -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
-	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BUILD)/final.gds -rd no_activ \
-	        $(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
+	    $(KLAYOUT_PYTHON) flow/fill_gds.py $(BUILD)/final_sealed.gds $(BUILD)/final.gds >> $(BUILD)/finish.log 2>&1 && \
 	    rm -f $(BUILD)/final_cells.gds $(BUILD)/final_sealed.gds)
 
 # =============================================================================
 # Clock insertion and spread
 # =============================================================================
+# The sign-off run's parasitics are used where they are newer than the
+# database. Otherwise the script extracts its own.
+SIGNOFF_SPEF := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
 clock-report: finish
-	python3 scripts/clock_report.py $(BUILD)/final.odb --json $(BUILD)/clock_report.json
+	@spefs=""; \
+	for pair in $(SIGNOFF_SPEF); do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
+	    [ -f $$spef ] && [ $$spef -nt $(BUILD)/final.odb ] && spefs="$$spefs --spef $${pair%%:*}=$$spef"; \
+	done; \
+	python3 scripts/clock_report.py $(BUILD)/final.odb $$spefs --json $(BUILD)/clock_report.json
 
 # With the insertion limit cut to 1 ns, the same database must fail on it.
 clock-report-fault: finish
@@ -77,3 +95,11 @@ tm2-spacing-fault: finish
 	else \
 	    echo "tm2-spacing-fault: the added bars were not caught (exit $$status)"; exit 1; \
 	fi
+
+# =============================================================================
+# Layout picture of the finished chip
+# =============================================================================
+.PHONY: layout-picture
+
+layout-picture: finish
+	$(KLAYOUT_PYTHON) scripts/layout_png.py $(BUILD)/final.def runs/layout.png 640

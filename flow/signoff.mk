@@ -2,7 +2,7 @@
 # signoff.mk: sign-off run and the project's own final checks
 # =============================================================================
 
-SIGNOFF_OUT        := build/signoff/$(DESIGN)
+SIGNOFF_OUT        ?= build/signoff/$(DESIGN)
 # --record renews runs/signoff.csv, which a run then compares against.
 SIGNOFF_FLAGS      ?=
 TOP_MAKEFILE       := $(firstword $(MAKEFILE_LIST))
