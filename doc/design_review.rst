@@ -38,7 +38,7 @@ later in the flow stays open until that run has been made.
      - Medium
      - The eleven output pad pins are listed under the sign-off configuration's timing.macro_pin with the board load as the reason, and are held to the tables' 15 pF range.
      - Sign-off timing electrical items at every corner, and the board pad report of clock to output into 10 pF, on the routed chip
-     - Open until the first routed sign-off run
+     - Closed. Sign-off run S2 passes every electrical item with the pads so held, and the board pad report on the routed chip (run R3) gives 8.860 ns of the 12.0 ns output valid time into 10 pF at slow
    * - DR-4
      - The lanes and crossbar come to about 15,600 placed cells, which would fill a 354 um spine to 80% and push lanes 1.7 mm from the far ring bank.
      - Medium
@@ -50,7 +50,7 @@ later in the flow stays open until that run has been made.
      - Medium
      - Both trunks run up the 50 um gap between u_ring_bank[3] and u_ring_bank[4], kept for them and the record bus with clock buffers admitted. The insertion estimate is redone at 3.8 mm (2.6 ns of 3.5).
      - The project's insertion and skew report on the routed layout, at every corner
-     - Open until clock tree synthesis
+     - Closed. On the routed chip (run R3, sign-off run S2's SPEF) the latest sink is at 2.911 ns at slow and the spread is 0.601 ns
    * - DR-6
      - rst_n falls after byte 4 of an event packet. The output registers clear asynchronously, so the pins change at any phase of CLK_BRD and the controller can take a byte with out_valid high and some data bits cleared.
      - Medium

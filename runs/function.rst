@@ -90,3 +90,21 @@ and the bar passes with mutant 18 still surviving.
    PASS  bench        15 of 15 items passed, 74 s
    PASS  mutants      2 of 2 items passed, 511 s
    figures: bench_sweep_cycles=8292
+
+5 Run F3
+========
+
+F3 is the function part of CI, `make test-function`, on a clean checkout of
+commit f0d891c, while the chip's detailed route ran beside it on eight
+threads. Coverage is 100% of lines
+(733 of 733) and 99.6% of branches (265 of 266, the missed branch at
+rtl/reset_sync.sv line 27). The mutant check caught 27 of 30 over all modules
+and 17 of 20 in control logic. Mutant 18 was proved equivalent this time, and
+survivors 9, 12, 16, 94, 100 and 105 of the table above remain.
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 70 s
+   PASS  coverage     3 of 3 items passed, 73 s
+   PASS  mutants      2 of 2 items passed, 467 s
+   figures: bench_sweep_cycles=8292

@@ -84,11 +84,122 @@ run.
      - Not run
      - Not recorded
      - Not recorded
-
+   * - P5
+     - Detailed placement
+     - +0.906
+     - 0
+     - +2.634
+     - Not run
+     - Not run
+     - Not run
+     - Not recorded
+     - 32,929
+   * - C2
+     - Clock trees and post-tree repair
+     - Met
+     - 0
+     - Not recorded
+     - Met at slow and fast
+     - Not run
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - G2
+     - Global route
+     - -0.647
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - 0
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - R1
+     - Detailed route
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - 0
+     - 0, 10 antenna nets
+     - Not recorded
+     - Not recorded
+   * - C3
+     - Clock trees and post-tree repair
+     - +0.602
+     - 0
+     - Not recorded
+     - +0.059 slow, +0.050 fast
+     - Not run
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - P6
+     - Detailed placement, scan stitched
+     - +0.853
+     - 0
+     - +2.623
+     - Not run
+     - Not run
+     - Not run
+     - 0.733
+     - 33,063
+   * - C4
+     - Clock trees and post-tree repair
+     - +0.616
+     - 0
+     - Not recorded
+     - +0.124 slow, +0.100 fast
+     - Not run
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - G3
+     - Global route
+     - -0.556
+     - Not recorded
+     - Not recorded
+     - +0.164 slow, -0.006 fast
+     - 0
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - R2
+     - Detailed route
+     - +0.656, extracted
+     - 0
+     - Not recorded
+     - +0.050 slow, +0.006 fast, extracted
+     - 0
+     - 0, 0 antenna nets
+     - Not recorded
+     - Not recorded
+   * - R3
+     - Slew and hold ECO on R2
+     - +0.656, extracted
+     - 0
+     - Not recorded
+     - +0.084 slow, +0.041 fast, extracted
+     - 0
+     - 0, 0 antenna nets
+     - 0.837
+     - 37,388
+   * - S2
+     - Sign-off of R3, every check but drc
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - 0 router violations, drc not run
+     - 0.839
+     - 37,646
 
 2 Records
 =========
 
 The record of each run gives the tool's lines, the cause found and the fix
 that followed. P1 to P3 are in placement.rst, and the function run F1 in
-function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst.
+function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
+G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
+pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst.
