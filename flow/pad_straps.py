@@ -18,6 +18,10 @@ PAD_INSET     = 7.5
 # TopMetal2 keeps 5 um to other nets, the spacing of wide parallel lines.
 SPACING       = {"TopMetal1": 1.64, "TopMetal2": 5.0}
 FINGER_MIN    = 5.0
+# The kit asks for slits in top metal wider than 30 um (Slt.c), so a wide
+# strap is drawn as fingers, 5 um apart as wide TopMetal2 lines must be.
+FINGER_MAX    = 28.0
+FINGER_GAP    = 5.0
 CUT_SIZE      = 0.90
 CUT_SPACING   = 1.06
 CUT_ENCLOSURE = 0.55
@@ -234,6 +238,15 @@ def ring_edge(net_name, side):
 # A strap leaves the pad's core-side rail of its net and ends at the far edge
 # of the same net's ring. On each top metal the parts of its width that meet
 # another net are cut out, and the metal with most width left is taken.
+def fingers(piece):
+    low, high = piece
+    gap = dbu(FINGER_GAP)
+    count = -(-(high - low + gap) // (dbu(FINGER_MAX) + gap))
+    grid = 2 * db_tech.getManufacturingGrid()
+    width = (high - low - (count - 1) * gap) // count // grid * grid
+    return [(low + index * (width + gap), low + index * (width + gap) + width) for index in range(count)]
+
+
 def plan(side, inst):
     net_name, pin_name = SUPPLY_PADS[inst.getMaster().getName()]
     pad = rectangle_of(inst.getBBox())
@@ -293,6 +306,7 @@ def plan(side, inst):
                 pieces = subtract(pieces, low, high)
 
         pieces = [(low, high) for low, high in pieces if high - low >= dbu(FINGER_MIN)]
+        pieces = [finger for piece in pieces for finger in fingers(piece)]
         choices.append((sum(high - low for low, high in pieces), layer, pieces, start, rail_layer, rail))
 
     if not choices or max(choices)[0] == 0:

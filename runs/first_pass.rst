@@ -189,6 +189,18 @@ The drc check was left out of S2 because its density deck takes hours on
 the filled chip. In S1 the kit's density rules alone ran from 03:25, one
 window rule taking 8 to 19 minutes per metal. @S1DRC@
 
+6 Pad-Strap Slits
+=================
+
+S1's extra rules flagged 17 of the 20 pad straps, every one wider than
+30 um, under Slt.c.TM1 and Slt.c.TM2 (for example TopMetal1 at x 377.5 to
+442.5, y 300 to 376.78 um, the strap of u_pad_s00_vss). After the runs of
+this record, flow/pad_straps.py was changed to draw each strap as two or
+three fingers of at most 28 um, 5 um apart. On the power grid of a fresh
+build, check_power_grid still finds both nets in one piece, and
+flow/power_sources.py gave the new [power] table. The change has not been
+routed or judged by the sign-off command.
+
 5 Own Scripts
 =============
 
