@@ -187,7 +187,14 @@ which has not been traced.
 
 The drc check was left out of S2 because its density deck takes hours on
 the filled chip. In S1 the kit's density rules alone ran from 03:25, one
-window rule taking 8 to 19 minutes per metal. @S1DRC@
+window rule taking 8 to 19 minutes per metal, and ended clean after 91
+minutes. The main deck found only the Pad.fR markers where the kit's bond
+pads meet their I/O cells (987), which the command notes and does not count.
+Of the extra rules, the part with the slit rules found the 17 Slt.c markers
+of section 6, three parts were clean, and two parts, the latch-up rules among
+them, were still running after two hours when this record was written, so
+S1 had given no verdict. A drc-only run on the R3 GDS (S3) was started and
+had not finished either.
 
 6 Pad-Strap Slits
 =================

@@ -184,6 +184,16 @@ run.
      - 0, 0 antenna nets
      - 0.837
      - 37,388
+   * - S1
+     - Sign-off of R2, every check
+     - +0.656
+     - 0
+     - +3.249
+     - -0.004 fast (1 endpoint), +0.050 slow
+     - Not run
+     - 17 Slt.c markers, 2 extra-rule parts unfinished
+     - Not recorded
+     - Not recorded
    * - S2
      - Sign-off of R3, every check but drc
      - +0.656

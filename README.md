@@ -5,35 +5,72 @@ geophone arrays, a full chip in IHP SG13G2 at 88 MHz. It forms P and S
 characteristic functions of a 12-level, three-component array, stacks all 24
 channels at every 0.25 ms step for each node of a 2,048-node source grid at
 the node's own travel times, and reports the largest stack of a step as an
-event. The chip is implemented flat as `msap_chip`: about 32,000 cells, six
-stacking lanes, ten SRAMs and a ring of 63 pads.
+event. The chip is implemented flat as `msap_chip`: six stacking lanes, ten
+SRAMs, a ring of 63 pads and about 37,000 standard cells once routed.
 
-![Placement of msap_chip, run P4](runs/placement.png)
+![Routed msap_chip, run R3](runs/layout.png)
 
 ## Status
 
-The design is placed and not yet signed off. A first clock tree (run C1)
-misses its insertion and spread limits, and global routing (run G1) does not
-converge, because nets that cross the rows of ring banks have too little room.
-No routed database, GDS or full sign-off run exists yet. The figures below
-come from runs P4 and C1 of runs/runs.rst and from the function checks of
-`signoff run --only lock,design,bench,coverage,mutants` (run F1).
+The chip is routed, sealed and filled, and is not signed off.
+
+- Run S1 is the whole sign-off command on the first routed database (R2), in
+  both modes at every corner. It missed one SRAM input slew, one 4 ps hold
+  path and the top-layer rule on the port pins, and its DRC found 17 pad
+  straps wider than the 30 um that the kit allows without a slit (Slt.c).
+  It had given no verdict at this commit, since two parts of the kit's extra
+  DRC rules, the latch-up rules among them, were still running after more
+  than two hours.
+- The ECO stage (R3) repaired the slew and hold misses, and the finish stage
+  now draws the port pins on Metal5. Run S2 passed every check but drc on
+  R3 (SIGNOFF PARTIAL). A drc-only run on R3's GDS (S3) had not finished.
+- flow/pad_straps.py now draws each strap as fingers of at most 28 um, and
+  the [power] table follows them. No routed pass or sign-off run has been
+  made with this change, so the Slt.c items stay in signoff/pending.
+- The own scripts of `make signoff` passed on R3, with the [power] table of
+  that database. `make signoff` has not yet been run as one command from a
+  clean checkout.
+- The mutant check passes with six survivors, each listed with its reason in
+  runs/function.rst. They still need better tests.
+
+The chip is flat, so sign-off's timing is flat timing: one netlist, one
+extraction and one set of constraints per mode cover the pad ring, the core
+and the SRAMs together.
+
+The figures below name the run behind each. Runs P6, C4, G3, R2 and R3 and
+the sign-off runs S1 and S2 are recorded in runs/first_pass.rst.
 
 | Target (implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.412 ns at placement, ideal clocks; +0.371 ns after the tree | P4, C1 |
-| Setup at slow, scan shift | 0 ns | -0.685 ns, on the flow's rst_n bound | P4 |
-| Hold at slow and fast, 50 ps uncertainty | 0 ns | +0.050 slow, +0.053 fast, placement parasitics after the tree | C1 |
-| Board I/O budgets on CLK_BRD | Section Targets | Not run | |
-| Insertion delay, clock pad to every flop and SRAM | 3.5 ns | 4.884 ns at slow, missed | C1 |
-| Clock skew over both clocks | 0.7 ns | 2.840 ns at slow, missed | C1 |
-| Starting utilization | 53% | 52.4% | P4 |
-| Static IR drop per core rail | 3% | Not run | |
-| Sweep within one step | 22,000 CLK cycles | 8,292 (last sample byte to first event byte) | F1, workload |
-| Placed cells | about 32,000 | 33,032 before the tree | P4 |
+| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | S2 |
+| Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | S2 |
+| Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | S2 |
+| Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met; smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | R3, board pad report |
+| Board outputs valid within 12 ns into 10 pF | 12.0 ns | 8.860 ns at slow (out_overrun), held 2.7 ns or more | R3, board pad report |
+| Insertion delay, clock pad to every flop and SRAM clock pin | 3.5 ns | 2.911 ns at slow, 1.833 ns typical, 1.250 ns fast | R3, clock report |
+| Spread of arrivals over all sinks of both clocks | 0.7 ns | 0.601 ns slow, 0.377 ns typical, 0.278 ns fast | R3, clock report |
+| Starting utilization | 53% | 52.4% placed, 53.9% routed (cells and SRAMs over the core) | P6, R3 |
+| Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.153% (1.84 mV), VSS 0.129% (1.54 mV), at 13.03 mW | S2 |
+| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, no place closer | R3, TopMetal2 check |
+| DRC, kit deck with density and extra rules | 0 | Density rules clean; 17 Slt.c markers on the pad straps; 987 Pad.fR markers of the kit's bond pads, which the command notes and does not count; two extra-rule parts unfinished | S1 |
+| LVS, routing, antennas | 0 | Clean | S2 |
+| Sweep within one step | 22,000 CLK cycles | 8,292 | S2, bench workload |
+| Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | P6, S2 |
 
-Only `SIGNOFF PASS` from the full run counts as signed off. The chip is flat,
-so sign-off's timing is flat timing.
+## RTL freeze
+
+The RTL is frozen at commit aac3fd2 (rtl/ and design.json unchanged since).
+Later RTL changes need a reason from a report, a review or a failing test.
+
+| Figure | Value | Run |
+|---|---|---|
+| Synthesized cells | 26,283 | synthesis of P6 |
+| Synthesized cell area | 0.562 mm2, 71% of it sequential | synthesis of P6 |
+| Placed cells, scan stitched | 33,063, 0.733 mm2 | P6 |
+| Routed standard cells | 37,388, 0.837 mm2 (235 antenna diodes apart) | R3 |
+| Die | 3,360 x 3,360 um | |
+| Core | 2,600 x 2,600 um, from (380.16, 381.78) um | |
+| Utilization, cells and SRAMs over the core | 52.4% placed, 53.9% routed | P6, R3 |
 
 ## Layout of the repository
 
@@ -41,26 +78,35 @@ so sign-off's timing is flat timing.
 |---|---|
 | rtl/ | SystemVerilog of the chip, one module per file |
 | model/ | Reference model and the generator of the bench's cases |
-| tb/, tests/ | Chip testbench, its cases, and the four-state reset check |
+| tb/, tests/ | Chip testbench, its cases, the four-state reset check and the scan shift bench |
 | constraints/ | SDC of the functional and the scan shift mode |
-| flow/ | OpenROAD and Yosys stages, with Python on OpenDB |
-| scripts/ | Floorplan check, CI runner, layout picture |
-| signoff/ | Sign-off configuration and the specification's locked limits |
+| flow/ | OpenROAD and Yosys stages, with Python on OpenDB and KLayout |
+| scripts/ | Own checks (floorplan, clock insertion, board pads, TopMetal2 spacing, scan shift, utilization), CI runner, layout picture |
+| signoff/ | Sign-off configuration, the specification's locked limits and the open items |
 | doc/ | Specification, interface, plan and design review |
-| runs/ | Runs table, run records and the layout picture |
+| runs/ | Runs table, run records, sign-off figures and the layout picture |
 
 ## Use
 
-The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog and the IHP SG13G2
-kit in `$PDK_ROOT`. `build/` holds every result and is never committed.
+The project needs the installed `signoff` command, which is the project's
+sign-off, together with OpenROAD, Yosys with read_slang, KLayout with its
+Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
+`$PDK_ROOT`. `build/` holds every result and is never committed.
 
 | Command | Result |
 |---|---|
 | `make test` | The CI checks: bench, coverage and mutants, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
-| `make place` | Synthesis, floorplan, scan replacement, power grid and placement in build/msap_chip |
-| `make cts`, `make route`, `make finish` | Clock trees with post-tree repair, routing, fill, seal ring and GDS (route does not converge yet) |
+| `make place` | Synthesis, floorplan, scan replacement, power grid with the pad straps, placement and scan stitching |
+| `make cts`, `make route`, `make eco`, `make finish` | Clock trees with post-tree repair, routing with antenna repair, slew and hold ECO on the routed layout, filler cells, seal ring, density fill and GDS |
+| `make signoff` | Everything above, then `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset |
+| `make clock-report-fault`, `board-pads-fault`, `tm2-spacing-fault`, `scan-shift-fault`, `power-sources-fault`, `utilization-fault` | Each own script on a bad input, which must fail |
 | `make cases` | Regenerates tests/cases from the reference model |
-| `make picture` | Redraws runs/placement.png from the placed database |
+| `make layout-picture` | Redraws runs/layout.png from the final DEF |
 
 The test command is `make test`.
+
+Only `SIGNOFF PASS` from the full run counts as signed off. The density fill
+is the project's own (flow/fill_gds.py), because the kit's filler script
+leaves Activ and Metal1 under their density minimums when its Activ step is
+left out, and that step runs for hours on this die. The sign-off command's
+DRC deck judges the filled GDS.
