@@ -26,7 +26,7 @@ foreach region [$block getRegions] {
 }
 
 # =============================================================================
-# Cell placement helpers
+# Cell placement procedures
 # =============================================================================
 # SRAM keep-outs
 set core        [$block getCoreArea]
