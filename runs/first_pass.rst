@@ -205,8 +205,10 @@ S1's extra rules flagged 17 of the 20 pad straps, every one wider than
 this record, flow/pad_straps.py was changed to draw each strap as two or
 three fingers of at most 28 um, 5 um apart. On the power grid of a fresh
 build, check_power_grid still finds both nets in one piece, and
-flow/power_sources.py gave the new [power] table. The change has not been
-routed or judged by the sign-off command.
+flow/power_sources.py gave the new [power] table. A rebuild with the
+fingers gave the same placement as P6 (33,063 cells, func +0.853 ns, shift
++2.623 ns) and the same 1,544 hold buffers in its tree stage. The change has
+not been routed or judged by the sign-off command.
 
 5 Own Scripts
 =============
