@@ -7,7 +7,7 @@ KIT_SCRIPTS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT    := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_SIZE       := $(shell sed -n 's/^set die_size *\([0-9.]*\)/\1/p' flow/config.tcl)
 
-.PHONY: cts route eco finish clock-report clock-report-fault tm2-spacing tm2-spacing-fault
+.PHONY: cts route eco finish views clock-report clock-report-fault tm2-spacing tm2-spacing-fault
 
 # =============================================================================
 # Clock trees and post-tree repair
@@ -47,6 +47,41 @@ finish: eco
 	        -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
 	    $(KLAYOUT_PYTHON) flow/fill_gds.py $(BUILD)/final_sealed.gds $(BUILD)/final.gds >> $(BUILD)/finish.log 2>&1 && \
 	    rm -f $(BUILD)/final_cells.gds $(BUILD)/final_sealed.gds)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift
+
+# Each OpenROAD run makes one view and is named view:mode:corner. The SPEF
+# runs come before the Liberty runs, which read them.
+VIEW_RUNS    := lef:: netlist:: $(VIEW_CORNERS:%=spef::%) $(VIEW_MODES:%=sdc:%:) \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=liberty:$(mode):%))
+VIEW_FILES   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEW_CORNERS:%=$(DESIGN)_%.spef) \
+                $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(DESIGN)_$(mode)_%.lib))
+
+# A view that is missing or empty clears the stamp, so that the next run
+# makes the views again.
+views: finish
+	$(call stage,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(CONFIG) $(CONSTRAINTS),\
+	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && : > $(BUILD)/views.log && \
+	    cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds && \
+	    for run in $(VIEW_RUNS); do \
+	        IFS=: read -r view mode corner <<< "$$run"; \
+	        began=$$(date +%s); \
+	        echo "views: $$run" >> $(BUILD)/views.log; \
+	        VIEW=$$view MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl >> $(BUILD)/views.log 2>&1 || exit 1; \
+	        echo "views: $$run done in $$(( $$(date +%s) - began )) s"; \
+	    done)
+	@missing=0; \
+	for file in $(VIEW_FILES); do \
+	    [ -s $(VIEWS)/$$file ] || { echo "views: $(VIEWS)/$$file missing or empty"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { rm -f $(BUILD)/views.stamp; exit 1; }; \
+	echo "views: all $(words $(VIEW_FILES)) views in $(VIEWS)"
 
 # =============================================================================
 # Clock insertion and spread

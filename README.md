@@ -98,6 +98,7 @@ Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
 | `make test` | The CI checks: bench, coverage and mutants, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
 | `make place` | Synthesis, floorplan, scan replacement, power grid with the pad straps, placement and scan stitching |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees with post-tree repair, routing with antenna repair, slew and hold ECO on the routed layout, filler cells, seal ring, density fill and GDS |
+| `make views` | Hand-off views of the finished chip in build/msap_chip/views: GDS, abstract LEF, gate netlist, SPEF at each corner, the SDC of each mode and a Liberty timing model of each mode at each corner |
 | `make signoff` | Everything above, then `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset |
 | `make clock-report-fault`, `board-pads-fault`, `tm2-spacing-fault`, `scan-shift-fault`, `power-sources-fault`, `utilization-fault` | Each own script on a bad input, which must fail |
 | `make cases` | Regenerates tests/cases from the reference model |
