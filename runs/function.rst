@@ -108,3 +108,63 @@ survivors 9, 12, 16, 94, 100 and 105 of the table above remain.
    PASS  coverage     3 of 3 items passed, 73 s
    PASS  mutants      2 of 2 items passed, 467 s
    figures: bench_sweep_cycles=8292
+
+6 Run F4
+========
+
+F4 is `signoff run --only design,bench,coverage,mutants` with the extra
+bench tb/msap_probe_tb.sv, on the RTL of commit df91783. The mutant check
+runs every bench on a flat Yosys netlist whose internal nets are renamed, so
+a probe that reaches down from the chip's instance cannot be built there.
+The extra bench binds its probes into cells and modules instead. The clock
+gate and SRAM probes exist in both the RTL and that netlist, and the
+register probes only in the RTL.
+
+The probes and the mutants that they catch are listed below.
+
+.. list-table:: Probes of the extra bench
+   :header-rows: 1
+
+   * - Probe
+     - Rule checked
+     - Result
+   * - Clock gate cells
+     - In scan shift every one of the 66 gates passes every CLK cycle
+     - Catches mutant 9 in the scan run
+   * - SRAM macros
+     - A read enable comes only with the memory enable, without the write enable, and inside a sweep
+     - Catches mutant 12 in all four runs
+   * - Front end registers
+     - Energies and rotation count at their reset values after the 4-cycle reset pulse, from a random start, and the rotation count on its schedule
+     - Catches mutants 16 and 100 on an RTL copy; has no probe in the mutant netlist
+   * - Receiver registers
+     - toggle_sampled and the board phase at their reset values after the pulse
+     - Catches mutant 94 on an RTL copy; has no probe in the mutant netlist
+   * - Tracker registers
+     - Event node and peak equal the first largest stack of the sweep, held between sweeps
+     - Does not catch mutant 105
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 87 s
+   PASS  bench        15 of 15 items passed, 87 s
+   PASS  mutants      2 of 2 items passed, 412 s
+         all:     29 of 30 caught (2 others proved equivalent)
+         control: 17 of 20 caught (1 others proved equivalent)
+
+Coverage rose to 100% of lines (733 of 733) and 100% of branches (266 of
+266). The mutant figures rose from 27 to 29 of 30 over all modules and stayed
+at 17 of 20 in control logic. Alone, the design's own bench still catches
+27 of 30 and 17 of 20, which is what binds at a release, because extra
+benches do not count there.
+
+Four survivors remain. Mutants 16 and 94 (a lost reset) never reach a pin or
+a cell pin, since every sample packet rewrites energy 16 before it is read and
+the sampled toggle is refilled within one CLK edge while the clocks run. Mutant
+100 changes only a bit that is read while the front end rotates, and the only
+route to a pin is through scan shift, in which the function is not defined.
+Mutant 105 matters only when the end of a sweep and a new stack arrive in
+the same cycle. Stacks arrive at least four cycles apart, and a watch bound
+into the main bench's eleven runs counted 1,364 sweep ends with none
+coinciding, so no test at the pins reaches it. These four stay listed as
+survivors without a test that the mutant check can run.
