@@ -141,6 +141,7 @@ def rectangle(side, across_range, along_range):
 # of a routed database, and the pin and obstruction shapes of every instance.
 layers = {name: db_tech.findLayer(name) for name in STRAP_LAYERS + (CUT_LAYER,)}
 top_shapes = {name: [] for name in STRAP_LAYERS}
+pad_links = {name: [] for name in STRAP_LAYERS}
 cut_boxes = []
 rings = {}
 
@@ -168,6 +169,8 @@ for net in block.getNets():
                 top_shapes[name].append((net.getName(), rect))
             if box.getWireShapeType() == "RING":
                 rings.setdefault(net.getName(), []).append((name, rect))
+            elif name in pad_links:
+                pad_links[name].append((net.getName(), rect))
 
 # The router keeps signals below the top metals. A signal wire found there is
 # an obstacle like any other shape.
@@ -290,6 +293,15 @@ def plan(side, inst):
             obstacles += other_blockages[layer]
         for rect in obstacles:
             if overlaps(bloated(rect, spacing), corridor):
+                low, high = across(side, rect)
+                pieces = subtract(pieces, low - spacing, high + spacing)
+
+        # The ring's own link to the pad (add_pdn_ring -connect_to_pads) lies
+        # inside the strap. Fingers keep clear of it as of another net, since
+        # a finger beside it would leave a gap below the layer's spacing.
+        gap_zone = rectangle(side, width_range, (start, outer_edge(side, ring)))
+        for net, rect in pad_links[layer]:
+            if net == net_name and overlaps(rect, gap_zone):
                 low, high = across(side, rect)
                 pieces = subtract(pieces, low - spacing, high + spacing)
 
