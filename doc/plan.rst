@@ -281,11 +281,14 @@ TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
 for over 50 um, in the rings too. Static IR drop is limited to 3% (36 mV) on
 each core rail, fed from the ten VDD and ten VSS pads.
 
-Each core supply pad is joined to the core ring by a strap of its own, 35 to
-55 um wide in all, on the top metal that its ring side uses
-(flow/pad_straps.py). A strap is drawn as two or three fingers of at most
+Each core supply pad is joined to the core ring by a strap of its own, 27
+to 55 um wide in all, on the top metal that its ring side uses
+(flow/pad_straps.py). A strap is drawn as one to three fingers of at most
 28 um, 5 um apart, because the kit asks for slits in top metal wider than
-30 um (Slt.c).
+30 um (Slt.c). At three VSS pads the ring's own link to the pad
+(add_pdn_ring -connect_to_pads, 13.33 um) lies inside the strap on the same
+layer, and the fingers keep 5 um clear of it, so that the link serves as one
+finger.
 Where the strap meets the pad's rail or the ring on the other top metal, an
 array of TopVia2 cuts joins them. Sign-off's static IR analysis takes one
 source on each strap, listed in the [power] table of the sign-off

@@ -204,6 +204,56 @@ run.
      - 0 router violations, drc not run
      - 0.839
      - 37,646
+   * - R4
+     - Detailed route, pad straps as fingers
+     - Same as R2
+     - 0
+     - Not recorded
+     - Same as R2
+     - 0
+     - 0, 0 antenna nets
+     - Not recorded
+     - 33,063 placed
+   * - R5
+     - Slew and hold ECO on R4, finished GDS
+     - +0.656, extracted
+     - 0
+     - Not recorded
+     - +0.084 slow, +0.041 fast, extracted
+     - 0
+     - 0, 0 antenna nets
+     - 0.838
+     - 37,411
+   * - S4
+     - Sign-off of R5, every check, drc unfinished
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - 3 TM2.b markers; 2 extra-rule parts unfinished after 3 h
+     - 0.839
+     - 37,646
+   * - R6
+     - Finished GDS, fingers clear of the ring's pad links
+     - +0.656, extracted
+     - 0
+     - Not recorded
+     - +0.084 slow, +0.041 fast, extracted
+     - 0
+     - 0, 0 antenna nets
+     - 0.838
+     - 37,411
+   * - S5
+     - Sign-off of R6, every check but drc
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - 0 router violations, drc not run
+     - 0.839
+     - 37,646
 
 2 Records
 =========
@@ -212,4 +262,5 @@ The record of each run gives the tool's lines, the cause found and the fix
 that followed. P1 to P3 are in placement.rst, and the function run F1 in
 function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
 G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
-pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst.
+pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, and the
+second pass (R4 to S5) in second_pass.rst.

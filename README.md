@@ -8,54 +8,55 @@ the node's own travel times, and reports the largest stack of a step as an
 event. The chip is implemented flat as `msap_chip`: six stacking lanes, ten
 SRAMs, a ring of 63 pads and about 37,000 standard cells once routed.
 
-![Routed msap_chip, run R3](runs/layout.png)
+![Routed msap_chip, run R6](runs/layout.png)
 
 ## Status
 
 The chip is routed, sealed and filled, and is not signed off.
 
-- Run S1 is the whole sign-off command on the first routed database (R2), in
-  both modes at every corner. It missed one SRAM input slew, one 4 ps hold
-  path and the top-layer rule on the port pins, and its DRC found 17 pad
-  straps wider than the 30 um that the kit allows without a slit (Slt.c).
-  It had given no verdict at this commit, since two parts of the kit's extra
-  DRC rules, the latch-up rules among them, were still running after more
-  than two hours.
-- The ECO stage (R3) repaired the slew and hold misses, and the finish stage
-  now draws the port pins on Metal5. Run S2 passed every check but drc on
-  R3 (SIGNOFF PARTIAL). A drc-only run on R3's GDS (S3) had not finished.
-- flow/pad_straps.py now draws each strap as fingers of at most 28 um, and
-  the [power] table follows them. No routed pass or sign-off run has been
-  made with this change, so the Slt.c items stay in signoff/pending.
-- The own scripts of `make signoff` passed on R3, with the [power] table of
-  that database. `make signoff` has not yet been run as one command from a
-  clean checkout.
-- The mutant check passes with six survivors, each listed with its reason in
-  runs/function.rst. They still need better tests.
+- Run S4 is the whole sign-off command on R5, in both modes at every corner.
+  Every check but drc passed. Its drc found three TM2.b markers (1.26 um)
+  where three VSS pad straps ran beside the core ring's own link to the pad,
+  and two parts of the kit's extra rules (the front-end and recommended
+  rules, and LU.c with LU.c1) had not ended after more than three hours, so
+  S4 gave no verdict. The slit markers (Slt.c) of the first pass are gone.
+- R6 keeps the strap fingers clear of those links. Its routing is that of
+  R5, the TopMetal2 spacing script passes on it, and run S5 passed every
+  check but drc on it (SIGNOFF PARTIAL). R6 has not been judged by drc.
+- The unfinished extra rules come from the kit's filler cells, whose Activ
+  and GatPoly fill 75% of the rows outside the SRAMs. On a window of half the
+  die, the same rules ended in 10 minutes without the filler cells and not in
+  three hours with them (runs/second_pass.rst, section 4).
+- The own scripts of `make signoff` passed on R6. `make signoff` has not been
+  run as one command from a clean checkout.
+- The mutant check catches 29 of 30 and 17 of 20 with the extra bench
+  tb/msap_probe_tb.sv. Survivors 16, 94, 100 and 105 have no test that the
+  check can run, for the reasons in runs/function.rst.
 
 The chip is flat, so sign-off's timing is flat timing: one netlist, one
 extraction and one set of constraints per mode cover the pad ring, the core
 and the SRAMs together.
 
-The figures below name the run behind each. Runs P6, C4, G3, R2 and R3 and
-the sign-off runs S1 and S2 are recorded in runs/first_pass.rst.
+The figures below name the run behind each. The first pass (P6 to S2) is
+recorded in runs/first_pass.rst and the second (R4 to S5) in
+runs/second_pass.rst.
 
 | Target (implementation specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | S2 |
-| Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | S2 |
-| Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | S2 |
-| Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met; smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | R3, board pad report |
-| Board outputs valid within 12 ns into 10 pF | 12.0 ns | 8.860 ns at slow (out_overrun), held 2.7 ns or more | R3, board pad report |
-| Insertion delay, clock pad to every flop and SRAM clock pin | 3.5 ns | 2.911 ns at slow, 1.833 ns typical, 1.250 ns fast | R3, clock report |
-| Spread of arrivals over all sinks of both clocks | 0.7 ns | 0.601 ns slow, 0.377 ns typical, 0.278 ns fast | R3, clock report |
-| Starting utilization | 53% | 52.4% placed, 53.9% routed (cells and SRAMs over the core) | P6, R3 |
-| Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.153% (1.84 mV), VSS 0.129% (1.54 mV), at 13.03 mW | S2 |
-| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, no place closer | R3, TopMetal2 check |
-| DRC, kit deck with density and extra rules | 0 | Density rules clean; 17 Slt.c markers on the pad straps; 987 Pad.fR markers of the kit's bond pads, which the command notes and does not count; two extra-rule parts unfinished | S1 |
-| LVS, routing, antennas | 0 | Clean | S2 |
-| Sweep within one step | 22,000 CLK cycles | 8,292 | S2, bench workload |
-| Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | P6, S2 |
+| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | S4, S5 |
+| Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | S4, S5 |
+| Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | S4, S5 |
+| Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met; smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | R6, board pad report |
+| Board outputs valid within 12 ns into 10 pF | 12.0 ns | 8.860 ns at slow (out_overrun), held 2.7 ns or more | R6, board pad report |
+| Insertion delay, clock pad to every flop and SRAM clock pin | 3.5 ns | 2.911 ns at slow, 1.833 ns typical, 1.250 ns fast | R6, clock report |
+| Spread of arrivals over all sinks of both clocks | 0.7 ns | 0.601 ns slow, 0.377 ns typical, 0.278 ns fast | R6, clock report |
+| Starting utilization | 53% | 52.4% placed, 53.9% routed (cells and SRAMs over the core) | P6, R6 |
+| Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | S5 |
+| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met on R6; 3 places at 1.26 um on R5 | R6, TopMetal2 check |
+| DRC, kit deck with density and extra rules | 0 | R5: density rules clean; 3 TM2.b markers; 987 Pad.fR markers of the kit's bond pads, which the command notes and does not count; slit, metal and three latch-up parts clean; two extra-rule parts unfinished. R6 not run | S4 |
+| LVS, routing, antennas | 0 | Clean | S4, S5 |
+| Sweep within one step | 22,000 CLK cycles | 8,292 | S5, bench workload |
+| Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | P6, S5 |
 
 ## RTL freeze
 
@@ -67,10 +68,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Synthesized cells | 26,283 | synthesis of P6 |
 | Synthesized cell area | 0.562 mm2, 71% of it sequential | synthesis of P6 |
 | Placed cells, scan stitched | 33,063, 0.733 mm2 | P6 |
-| Routed standard cells | 37,388, 0.837 mm2 (235 antenna diodes apart) | R3 |
+| Routed standard cells | 37,411, 0.838 mm2 (235 antenna diodes apart) | R6 |
 | Die | 3,360 x 3,360 um | |
 | Core | 2,600 x 2,600 um, from (380.16, 381.78) um | |
-| Utilization, cells and SRAMs over the core | 52.4% placed, 53.9% routed | P6, R3 |
+| Utilization, cells and SRAMs over the core | 52.4% placed, 53.9% routed | P6, R6 |
 
 ## Layout of the repository
 
