@@ -246,7 +246,12 @@ pass and were not run again.
      - PASS, 1,504 edges judged, no unknown control output
 
 A clean checkout of commit 470cd35 was built to GDS with `make finish` in an
-empty build folder, beside these runs. CLEAN_RESULT
+empty build folder, beside these runs, in 89 minutes on eight threads.
+Its synthesized netlist, power grid, routed database, final DEF and final
+netlist are byte for byte those of R6. The two GDS files differ in their
+bytes, and KLayout's layout comparison (LayoutDiff with smart cell mapping)
+finds the layouts identical, so the difference is in the file's time stamps
+and order only.
 
 6 Not Run or Open
 =================
