@@ -271,6 +271,11 @@ The following checks were not run or stay open.
   the 0.15 ns noted in the first pass at the latest register: 2.758 ns times
   1.05 is 2.896 ns, against 2.911 ns.
 - `make signoff` was not run as one command from a clean checkout. A clean
-  checkout was built to GDS with `make finish` instead (section 5).
+  checkout was built to GDS with `make finish` instead, and matched R6
+  (section 5).
+- The window runs of section 4 show the cause of the slow extra rules but
+  not a fix. Filling rows only where wells, rails and density need it also
+  removes GatPoly that the global GatPoly density counts, so the density fill
+  must then add GatPoly in the core, and the change needs a whole drc run.
 - Mutant survivors 16, 94, 100 and 105 have no test that the mutant check
   can run (function.rst, run F4).

@@ -24,11 +24,14 @@ The chip is routed, sealed and filled, and is not signed off.
   R5, the TopMetal2 spacing script passes on it, and run S5 passed every
   check but drc on it (SIGNOFF PARTIAL). R6 has not been judged by drc.
 - The unfinished extra rules come from the kit's filler cells, whose Activ
-  and GatPoly fill 75% of the rows outside the SRAMs. On a window of half the
-  die, the same rules ended in 10 minutes without the filler cells and not in
-  three hours with them (runs/second_pass.rst, section 4).
-- The own scripts of `make signoff` passed on R6. `make signoff` has not been
-  run as one command from a clean checkout.
+  and GatPoly fill 75% of the rows outside the SRAMs. On a 2.2 mm square
+  window of the layout, the same rules ended in 10 minutes without the filler
+  cells and had not ended after three hours with them (runs/second_pass.rst,
+  section 4). Filling only where the wells, rails and density rules need it
+  is the next change.
+- The own scripts of `make signoff` passed on R6. A clean checkout built with
+  `make finish` gives R6 exactly. `make signoff` has not been run as one
+  command from a clean checkout.
 - The mutant check catches 29 of 30 and 17 of 20 with the extra bench
   tb/msap_probe_tb.sv. Survivors 16, 94, 100 and 105 have no test that the
   check can run, for the reasons in runs/function.rst.
