@@ -275,7 +275,10 @@ The following checks were not run or stay open.
   (section 5).
 - The window runs of section 4 show the cause of the slow extra rules but
   not a fix. Filling rows only where wells, rails and density need it also
-  removes GatPoly that the global GatPoly density counts, so the density fill
-  must then add GatPoly in the core, and the change needs a whole drc run.
+  removes GatPoly that the global GatPoly density counts. By a sum of shape
+  areas on R6's GDS (a diagnostic script, not a rule check), GatPoly covers
+  about 17.5% of the die with its fill, 6.1 points of it in the filler cells,
+  against the kit's global minimum of 15% (GFil.g). The density fill must then
+  add GatPoly in the core, and the change needs a whole drc run.
 - Mutant survivors 16, 94, 100 and 105 have no test that the mutant check
   can run (function.rst, run F4).
