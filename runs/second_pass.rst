@@ -280,5 +280,12 @@ The following checks were not run or stay open.
   about 17.5% of the die with its fill, 6.1 points of it in the filler cells,
   against the kit's global minimum of 15% (GFil.g). The density fill must then
   add GatPoly in the core, and the change needs a whole drc run.
+- A first trial of that change was not kept. It removed 678,280 filler cells
+  more than 2.88 um from logic in runs over 20 um and filled the emptied rows
+  with Activ and GatPoly squares (global GatPoly again about 17.5%). On the
+  same 2.2 mm window, the front-end part of the extra rules had not reached
+  its first rule after 21 minutes, later than with the filler cells, so the
+  dense fill squares cost as much as the cells that they replace. The cause
+  within the deck is not yet known.
 - Mutant survivors 16, 94, 100 and 105 have no test that the mutant check
   can run (function.rst, run F4).

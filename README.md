@@ -27,8 +27,8 @@ The chip is routed, sealed and filled, and is not signed off.
   and GatPoly fill 75% of the rows outside the SRAMs. On a 2.2 mm square
   window of the layout, the same rules ended in 10 minutes without the filler
   cells and had not ended after three hours with them (runs/second_pass.rst,
-  section 4). Filling only where the wells, rails and density rules need it
-  is the next change.
+  section 4). A first trial with fewer filler cells and more density fill
+  was no faster, so the cause within the deck is still being traced.
 - The own scripts of `make signoff` passed on R6. A clean checkout built with
   `make finish` gives R6 exactly. `make signoff` has not been run as one
   command from a clean checkout.
