@@ -28,7 +28,7 @@ thread counts are pinned, the signal routing repeated R2 exactly.
      - Same as R3: 1 driver resized, 23 hold buffers, 48 nets routed again, 0 violations; sealed and filled GDS
    * - S4
      - `signoff run signoff/msap_chip.toml -j 8 --record` on R5, through `make signoff`
-     - Over 3 h 45 min, unfinished
+     - Over 4 h 40 min, unfinished
      - 27 checks passed in both modes at every corner; drc found 3 TM2.b markers, and two parts of its extra rules had not ended, so the run gave no verdict
    * - R6
      - Fingers kept clear of the ring's pad links, placement to GDS
@@ -134,10 +134,10 @@ record are listed below.
      - 17 min
      - Clean. The 17 Slt.c markers of S1 are gone with the fingers
    * - Extra rules LU.c and LU.c1
-     - Over 3 h 15 min
+     - Over 4 h
      - Not finished
    * - Extra rules, the other 181 (front end and recommended)
-     - Over 3 h 15 min
+     - Over 4 h
      - Not finished
 
 3 TopMetal2 Spacing at Three VSS Pads
