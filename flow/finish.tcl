@@ -13,8 +13,10 @@ read_db $build/5_2_eco.odb
 # Filler cells
 # =============================================================================
 # Plain fill only, because the kit's decap cells break M1.b beside some
-# neighbours.
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+# neighbours. The widest fillers go first. Each filler joins a tooth of
+# Activ to the rail's Activ, and rows of the narrow ones made combs of
+# thousands of edges, which kept the kit's extra DRC rules busy for hours.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
 check_supply_pins
@@ -52,4 +54,4 @@ foreach term [$block getBTerms] {
 # drop the router's patches.
 write_db      $build/final.odb
 write_def     $build/final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $build/final.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build/final.v

@@ -25,7 +25,7 @@ if {$view eq "lef"} {
 }
 
 if {$view eq "netlist"} {
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $views/$design.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $views/$design.v
 }
 
 # =============================================================================
