@@ -254,6 +254,36 @@ run.
      - 0 router violations, drc not run
      - 0.839
      - 37,646
+   * - R7
+     - Finished GDS, widest filler cells first
+     - Same as R6
+     - 0
+     - Not recorded
+     - Same as R6
+     - 0
+     - 0, 0 antenna nets
+     - 0.838
+     - 37,411
+   * - S6
+     - Sign-off of R7, stopped at 71 min for a stale pending row
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - No TM2.b; main deck, wells and four extra parts clean; the rest unfinished when stopped
+     - 0.839
+     - 37,646
+   * - S7
+     - Sign-off of R7, every check, SIGNOFF PASS
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - 0 counted (987 Pad.fR of the kit's bond pads noted)
+     - 0.839
+     - 37,646
 
 2 Records
 =========
@@ -262,5 +292,6 @@ The record of each run gives the tool's lines, the cause found and the fix
 that followed. P1 to P3 are in placement.rst, and the function run F1 in
 function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
 G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
-pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, and the
-second pass (R4 to S5) in second_pass.rst.
+pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
+second pass (R4 to S5) in second_pass.rst, and the third (R7 to S7) in
+third_pass.rst.

@@ -1,0 +1,15 @@
+name,figure,value
+msap_chip,bench_sweep_cycles,8292
+msap_chip,cell_area_um2,839029
+msap_chip,core_area_um2,6.76208e+06
+msap_chip,die_area_um2,1.12896e+07
+msap_chip,excepted_endpoints,16448
+msap_chip,exceptions,6
+msap_chip,hold_slack_ns,0.03421
+msap_chip,max_delays_ns,10
+msap_chip,period_ns,11.3635
+msap_chip,power_mw,13.0276
+msap_chip,setup_slack_ns,0.655585
+msap_chip,synth_cells,26239
+msap_chip,timed_endpoints,50783
+msap_chip,wire_length_um,3.15773e+06
