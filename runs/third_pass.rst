@@ -294,6 +294,12 @@ time. Every one passed, with the figures of R6.
    * - Four-state reset (tests/xcheck)
      - PASS, and the run without reset was caught
 
+After S7, `make views` ran in the same build folder. Its finish stage ran
+again, because a comment in flow/finish.tcl had changed since R7 was built,
+and gave the final database, DEF and netlist of R7 byte for byte, and a GDS
+that KLayout's layout comparison finds identical. All 14 hand-off views
+were then written in 196 s.
+
 6 Not Run or Open
 =================
 
