@@ -305,8 +305,12 @@ were then written in 196 s.
 
 - `make signoff` was not run as one command from a clean checkout. A clean
   checkout was started beside S6 and stopped with it, to give S7 the
-  machine. S7 ran `make signoff` in a build folder whose stages up to the
-  ECO were those of R6, rebuilt from a clean checkout in the second pass.
+  machine. After S7, a clean checkout of commit 4926f37 in an empty build
+  folder was built with `make finish` in 63 minutes on eight threads. Its
+  synthesized netlist, routed and ECO databases, final database, final DEF
+  and final netlist are byte for byte those of R7, which S7 judged, and
+  KLayout's layout comparison finds the two GDS files identical. The
+  sign-off command was not run on that checkout.
 - The rail cut of section 2 is not in the flow and has had no whole drc run.
 - Mutant survivors 16, 94, 100 and 105 have no test that the mutant check
   can run (function.rst, run F4).

@@ -24,9 +24,10 @@ of `make signoff` passed after it.
   2 h 0 min (runs/third_pass.rst).
 - drc counts 0 markers. The 987 Pad.fR markers where the kit's bond pads
   meet their I/O cells are noted by the command and not counted.
-- `make signoff` has not been run as one command from a clean checkout. S7
-  ran it on a build folder whose stages up to the ECO a clean checkout had
-  rebuilt byte for byte in the second pass.
+- `make signoff` has not been run as one command from a clean checkout.
+  A clean checkout built with `make finish` gives R7, which S7 judged, byte
+  for byte through the final database and netlist, and a GDS that KLayout
+  finds identical.
 - The mutant check catches 29 of 30 and 17 of 20 with the extra bench
   tb/msap_probe_tb.sv. Survivors 16, 94, 100 and 105 have no test that the
   check can run, for the reasons in runs/function.rst.
