@@ -56,26 +56,47 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
 # Each OpenROAD run makes one view and is named view:mode:corner. The SPEF
-# runs come before the Liberty runs, which read them.
+# runs come before the Liberty runs and the board pad report, which read them.
 VIEW_RUNS    := lef:: netlist:: $(VIEW_CORNERS:%=spef::%) $(VIEW_MODES:%=sdc:%:) \
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=liberty:$(mode):%))
 VIEW_FILES   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEW_CORNERS:%=$(DESIGN)_%.spef) \
                 $(VIEW_MODES:%=$(DESIGN)_%.sdc) \
-                $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(DESIGN)_$(mode)_%.lib))
+                $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(DESIGN)_$(mode)_%.lib)) \
+                $(DESIGN)_pads.txt $(DESIGN)_pads.rst $(DESIGN)_board_pads.txt $(DESIGN)_gds.txt
+comma        := ,
+VIEW_INPUTS  := $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/pad_list.py $(PLAN) \
+                scripts/board_pads.tcl $(CONFIG) $(CONSTRAINTS)
 
 # A view that is missing or empty clears the stamp, so that the next run
-# makes the views again.
+# makes the views again. The board pad report is written whatever its
+# verdicts, which make board-pads judges, but a section without its verdict
+# line fails the views.
 views: finish
-	$(call stage,views,$(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl $(CONFIG) $(CONSTRAINTS),\
+	$(call stage,views,$(VIEW_INPUTS),\
 	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && : > $(BUILD)/views.log && \
 	    cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds && \
+	    ( cd $(VIEWS) && stat -c '%n %s bytes' $(DESIGN).gds && sha256sum $(DESIGN).gds ) > $(VIEWS)/$(DESIGN)_gds.txt && \
 	    for run in $(VIEW_RUNS); do \
 	        IFS=: read -r view mode corner <<< "$$run"; \
 	        began=$$(date +%s); \
 	        echo "views: $$run" >> $(BUILD)/views.log; \
 	        VIEW=$$view MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl >> $(BUILD)/views.log 2>&1 || exit 1; \
 	        echo "views: $$run done in $$(( $$(date +%s) - began )) s"; \
-	    done)
+	    done && \
+	    $(OPENROAD_PY_QUIET) flow/pad_list.py $(BUILD)/final.odb \
+	        $(VIEWS)/$(DESIGN)_pads.txt $(VIEWS)/$(DESIGN)_pads.rst >> $(BUILD)/views.log 2>&1 && \
+	    : > $(VIEWS)/$(DESIGN)_board_pads.txt && \
+	    for mode in $(BOARD_MODES); do \
+	        for corner in slow fast; do \
+	            DATABASE=$(BUILD)/final.odb CORNER=$$corner MODE=$$mode SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	                $(OPENROAD) scripts/board_pads.tcl > $(BUILD)/views_board_pads_$${mode}_$$corner.txt 2>&1; \
+	            grep -q "^board pads $$mode $$corner: " $(BUILD)/views_board_pads_$${mode}_$$corner.txt || \
+	                { echo "views: board pad report of $$mode $$corner has no verdict"; exit 1; }; \
+	            sed -n '/^board pads$(comma) /$(comma)$$p' $(BUILD)/views_board_pads_$${mode}_$$corner.txt >> $(VIEWS)/$(DESIGN)_board_pads.txt; \
+	            echo >> $(VIEWS)/$(DESIGN)_board_pads.txt; \
+	        done; \
+	    done && \
+	    grep "^board pads [a-z]* [a-z]*: " $(VIEWS)/$(DESIGN)_board_pads.txt)
 	@missing=0; \
 	for file in $(VIEW_FILES); do \
 	    [ -s $(VIEWS)/$$file ] || { echo "views: $(VIEWS)/$$file missing or empty"; missing=1; }; \

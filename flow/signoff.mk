@@ -11,7 +11,7 @@ BOARD_CORNERS      := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 BOARD_MODES        := func shift
 OPENROAD_PY_QUIET  := openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: signoff power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
+.PHONY: signoff release power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
 
 # =============================================================================
 # Sign-off
@@ -39,6 +39,15 @@ signoff: finish
 	echo "$$summary"; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# =============================================================================
+# Release
+# =============================================================================
+# The release bars leave nothing open, and only the design's own bench counts
+# for the mutants. The hand-off views follow from the same build.
+release:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views
 
 # =============================================================================
 # IR-drop feed points
