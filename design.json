@@ -56,7 +56,8 @@
       "+test=reset_output",
       "+test=reset_input",
       "+test=stack",
-      "+test=counters"
+      "+test=counters",
+      "+test=tracker"
     ]
   },
   "spec": "doc/spec.rst",

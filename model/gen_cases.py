@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -988,9 +989,162 @@ def run_counters(folder):
     return case.finish(folder)
 
 
+def run_tracker(folder):
+    """Peak at the first, a middle and the last node, node counts, ties."""
+    case = Case("tracker", 12)
+    rng = case.rng
+    chip = case.chip
+    start(case, threshold=0)
+    case.write(model.STA_SHIFT, 0)
+    case.write(model.LTA_SHIFT, 6)
+    weights = [rng.randrange(1, 256) for _ in range(CHANNELS)]
+    case.weights(weights)
+    outcomes = {}
+    intended = {}
+    written = {}
+    count_now = [model.NODES]
+
+    def observe(chip, step, choices):
+        outcomes[step.number] = sorted(step.outcomes)
+
+    chip.observer = observe
+
+    # A node's record reads the current step on its channel set and, on every
+    # other channel, an entry that no step of this short run has written, so
+    # that its stack is the weighted sum of the current CF over the set.
+    def record(channels):
+        return [1023 if channel in channels else 600 for channel in range(CHANNELS)]
+
+    def stack(cf, channels):
+        return sum(weights[channel] * cf[channel] for channel in channels)
+
+    def peak(cf, count, sets):
+        candidates = [(stack(cf, channels), node) for node, channels in sets.items()
+                      if node < count]
+        quiet = next((node for node in range(count) if not sets.get(node)), None)
+        if quiet is not None:
+            candidates.append((0, quiet))
+        value = max(value for value, _ in candidates)
+        return value, min(node for found, node in candidates if found == value)
+
+    def advanced(view, levels):
+        """The model's averages after one more sample packet of `levels`."""
+        view = copy.copy(view)
+        view.sta = list(view.sta)
+        view.lta = list(view.lta)
+        registers = model.Registers(view.registers)
+        for level, (z, n, e) in enumerate(levels):
+            for channel, energy in zip((2 * level, 2 * level + 1), model.energies(z, n, e)):
+                view.sta[channel] = model.update_average(view.sta[channel], energy,
+                                                         registers.sta_shift)
+                view.lta[channel] = model.update_average(view.lta[channel], energy,
+                                                         registers.lta_shift)
+        return view
+
+    def loud(view):
+        """Levels whose CF is positive on at least 16 channels."""
+        for _ in range(500):
+            levels = random_levels(rng)
+            cf = view.preview_cf(levels)
+            if sum(1 for value in cf if value > 0) >= 16:
+                return levels, cf
+        raise AssertionError("tracker: no step with a loud CF")
+
+    def choose(cfs, counts, winners, nodes, ties, quiet):
+        """Channel sets that put the peak of each step on its winner."""
+        for _ in range(50000):
+            sets = {node: frozenset() if node in quiet else
+                    frozenset(c for c in range(CHANNELS) if rng.random() < 0.5)
+                    for node in nodes}
+            for low, high in ties:
+                sets[high] = sets[low]
+            for cf, count, winner in zip(cfs, counts, winners):
+                value, node = peak(cf, count, sets)
+                if node != winner or (value == 0) != (winner in quiet):
+                    break
+                if any(stack(cf, sets[high]) != value for low, high in ties if low == winner):
+                    break
+                # A node past the count must beat the peak, to show the count
+                outside = [stack(cf, sets[n]) for n in sets if n >= count]
+                if count < model.NODES and not any(found > value for found in outside):
+                    break
+            else:
+                return sets
+        raise AssertionError(f"tracker: no records for winners {winners}")
+
+    def load(sets):
+        for node in sorted(set(sets) | set(written)):
+            channels = sets.get(node, frozenset())
+            if written.get(node, frozenset()) != channels:
+                case.record(node, record(channels))
+                written[node] = channels
+
+    def count(value):
+        if value != count_now[0]:
+            case.nodes(value)
+            count_now[0] = value
+
+    def steps(plan, nodes, ties=(), quiet=()):
+        """plan: (node count, winner) of each step, sent back to back."""
+        view = chip
+        cfs = []
+        levels = []
+        for _ in plan:
+            sample, cf = loud(view)
+            levels.append(sample)
+            cfs.append(cf)
+            view = advanced(view, sample)
+        counts = [entry[0] for entry in plan]
+        winners = [entry[1] for entry in plan]
+        sets = choose(cfs, counts, winners, nodes, ties, quiet)
+        load(sets)
+        for (node_count, _), sample, cf in zip(plan, levels, cfs):
+            count(node_count)
+            intended[chip.step_count] = peak(cf, node_count, sets)
+            case.sample(sample)
+        case.settle_steps()
+
+    # Largest stack on the first, the last and a middle node of the full grid
+    steps([(2048, 0)], [0, 1, 1000, 2047])
+    steps([(2048, 2047)], [0, 5, 1000, 2047])
+    steps([(2048, 1000)], [0, 999, 1000, 1001, 2047])
+
+    # Short counts, with larger stacks on nodes past the count
+    steps([(1, 0)], [0, 1, 2047])
+    steps([(1, 0)], [0, 1, 6], quiet=[0])
+    steps([(2, 1)], [0, 1, 2, 3])
+    steps([(2, 0)], [0, 1, 2], ties=[(0, 1)])
+    steps([(5, 4)], [0, 2, 4, 5, 6])
+    steps([(5, 2)], [0, 1, 2, 3, 4, 5], ties=[(2, 4)])
+    steps([(5, 0)], [0, 1, 2, 3, 4, 5, 2047], quiet=[0, 1, 2, 3, 4])
+    steps([(7, 6)], [0, 1, 5, 6, 7])
+    steps([(1000, 999)], [0, 500, 998, 999, 1000, 2047])
+    steps([(1000, 500)], [0, 499, 500, 501, 999, 1000], ties=[(500, 999)])
+    steps([(1337, 0)], [0, 1, 1336, 1337], ties=[(0, 1336)])
+
+    # Back to the full grid, ties across lanes
+    steps([(2048, 2047)], [0, 1024, 2046, 2047])
+    steps([(2048, 1024)], [0, 1024, 2047], ties=[(1024, 2047)])
+    steps([(2048, 0)], [0, 1, 2047], ties=[(0, 2047)])
+
+    # A step held behind a running sweep, with the count written between
+    steps([(2048, 1500), (1, 0)], [0, 1, 1500])
+    steps([(1, 0), (2048, 2047)], [0, 1, 2047])
+    steps([(5, 3), (2, 1)], [0, 1, 2, 3, 4, 5])
+    steps([(2048, 2047), (1000, 999)], [0, 999, 1000, 2047])
+    case.wait()
+    result = case.finish(folder)
+
+    assert chip.step_count < 400, "tracker: quiet records need fewer steps"
+    for number, expected in intended.items():
+        assert outcomes[number] == [expected], (number, outcomes[number], expected)
+    print(f"  tracker {len(intended)} steps, nodes {[intended[n][1] for n in sorted(intended)]}")
+    return result
+
+
 RUNS = [run_workload, run_handshake, run_snapshot, run_reload, run_malformed,
         run_overrun, run_arith, run_reset_output, run_reset_input, run_stack,
-        run_counters]
+        run_counters, run_tracker]
 
 
 def main():
