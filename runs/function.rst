@@ -31,36 +31,45 @@ control logic. Eighteen mutants were set aside by the tool's rule (idle RAM
 pins, unused reads, scan mode). The survivors are listed below. Each still
 needs a better test, and none has been removed by a change to the design.
 
-.. list-table:: Survivors of F1
+.. list-table:: Survivors of F1 and their status at F6
    :header-rows: 1
 
    * - Mutant
      - Change
      - Why the bench misses it (reasoned from the RTL, not proved)
+     - Status at F6
    * - 9
      - A clock gate's test enable stuck at 0
      - Seen only in scan mode, which the functional bench never enters
+     - Caught by the extra bench's scan run, missed by the own bench
    * - 12
      - A delay-table read enable stuck at 1
      - An extra read of an idle table changes no output
+     - Caught by the extra bench, missed by the own bench
    * - 16
      - One buffered energy register without a reset
-     - The register is always written before it is read
+     - Every accepted sample packet rewrites the register before it is read
+     - Survives, no run at the pins can catch it (section 9)
    * - 18
      - valid_s5 of a lane stuck at 1
      - A lane's slots follow each other without a gap, so the extra sums are never reported
+     - Survives when its proof does not finish (F5, F6), proved equivalent in F3 and F4
    * - 26
      - out_valid stuck at 1 in the output stage's fill count
      - Lowers the output rate only, which the specification did not bound
+     - Caught since F2
    * - 94
      - The sampled board toggle without a reset
-     - The phase is found again within two CLK cycles of reset
+     - It copies the held board toggle at every CLK edge of a reset
+     - Survives, no run at the pins can catch it (section 9)
    * - 100
      - One bit of the front end's rotation count inverted while it holds
-     - The count is reloaded before its value is used
+     - The count restarts at 0 before its value is used
+     - Survives, no run at the pins can catch it (section 9)
    * - 105
      - The final-sweep condition of the tracker's node register stuck at 0
-     - The register is written again before its value is used
+     - No stack reaches the tracker in the cycle that ends a sweep
+     - Survives, no run at the pins can catch it (section 9), not even the tracker run
 
 Mutant 26 is now caught. The specification bounds the output rate with
 out_ready held high (ten bytes within 14 CLK_BRD cycles of the first), and
@@ -168,3 +177,215 @@ the same cycle. Stacks arrive at least four cycles apart, and a watch bound
 into the main bench's eleven runs counted 1,364 sweep ends with none
 coinciding, so no test at the pins reaches it. These four stay listed as
 survivors without a test that the mutant check can run.
+
+7 Run F5
+========
+
+F5 is ``signoff run signoff/msap_chip.toml --only
+design,bench,coverage,mutants -j 3`` on commit 81b0445, with the eleven runs
+of the own bench and the four of the extra bench. It repeats F4 on the
+current RTL to name each survivor exactly.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 134 s
+   PASS  mutants      2 of 2 items passed, 628 s
+         all:     28 of 30 caught (1 others proved equivalent)
+         control: 17 of 20 caught (1 others proved equivalent)
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The four survivors in question are listed below as the mutant check states
+them.
+
+.. list-table:: Survivors of F5 in the RTL
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Change
+   * - 16
+     - rtl/cf_frontend.sv, line 312
+     - ``u_core.u_cf_frontend.g_energy[16].energy`` loses its reset to 0
+   * - 94
+     - rtl/pkt_rx.sv, line 58
+     - ``u_core.u_pkt_rx.toggle_sampled`` loses its reset to 0
+   * - 100
+     - rtl/cf_frontend.sv, line 407
+     - Bit 0 of ``rotation_count`` inverted at the hold input of the
+       ``else if (rotating)`` multiplexer, so the bit toggles in every cycle
+       in which the count neither restarts nor advances
+   * - 105
+     - rtl/max_tracker.sv, line 104
+     - ``sweep_final`` stuck at 0 as the condition of ``else if
+       (sweep_final)``, in the logic of ``event_node`` only
+
+Coverage is 100% of lines (733 of 733) and of branches (266 of 266) with
+both benches, and 99.6% of branches with the own bench alone. The own bench
+alone catches 26 of 30 over all modules and 17 of 20 in control logic.
+Mutants 9 and 12 are caught only by the extra bench's scan run. Mutant 18
+was not proved equivalent this time, so it is a survivor as in F1 and F2,
+and the own bench stands exactly at the release bar of 26 of 30.
+
+8 Run F6
+========
+
+F6 adds the run tracker to the own bench, which now has the twelve runs that
+the tool allows at most. Its stimulus and expected packets are generated by
+model/gen_cases.py from the reference model, like those of every other run.
+THRESHOLD is 0, so every step declares an event, and the bench compares every
+byte of the 25 event packets with the model's. Each step's number, peak node
+and peak stack is thus checked. A node that takes part holds a record that
+reads the current step on a chosen set of channels and, on the others, a ring
+entry that no step of the run has written. Its stack is then the weighted CF
+sum over its set, and the generator chooses the sets that put each step's
+peak on the intended node.
+
+The steps are listed below.
+
+.. list-table:: Steps of the tracker run
+   :header-rows: 1
+
+   * - Steps
+     - Node count N
+     - Peak node
+   * - 0 to 2
+     - 2,048
+     - 0, then 2,047, then 1,000
+   * - 3 and 4
+     - 1
+     - 0, the second time with a stack of 0
+   * - 5 and 6
+     - 2
+     - 1, then 0 tied with 1
+   * - 7 to 9
+     - 5
+     - 4, then 2 tied with 4, then 0 with every stack in range 0
+   * - 10
+     - 7
+     - 6
+   * - 11 and 12
+     - 1,000
+     - 999, then 500 tied with 999
+   * - 13
+     - 1,337
+     - 0 tied with 1,336
+   * - 14 to 16
+     - 2,048
+     - 2,047, then 1,024 tied with 2,047, then 0 tied with 2,047
+   * - 17 to 24
+     - 2,048 and 1, 1 and 2,048, 5 and 2, 2,048 and 1,000
+     - Pairs sent back to back with N written between them, peaks 1,500
+       and 0, 0 and 2,047, 3 and 1, 2,047 and 999
+
+Whenever N is below 2,048, a node at or past N holds a larger stack than the
+peak, so a tracker that ignores N reports the wrong node. Steps 4 and 9
+follow a step with a larger peak and have only stacks of 0 in range, so the
+first node must be taken whatever the previous sweep left. On RTL copies in
+build/ the run fails when a tie goes to the higher node (``>=`` for ``>``)
+and when the previous sweep's peak is kept (the first-node term removed).
+The stack, workload and arith runs fail on both copies too.
+
+F6 ran the same command on commit 472bc51.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 106 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  mutants      2 of 2 items passed, 577 s
+         all:     28 of 30 caught (1 others proved equivalent)
+         control: 17 of 20 caught (1 others proved equivalent)
+         note: all: 86.7% by the design's own bench alone, which is what binds at a release
+         note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Every mutant has the verdict that it had in F5, so the tracker run catches
+no survivor. The figures of the two runs are compared below.
+
+.. list-table:: Figures of F5 and F6
+   :header-rows: 1
+
+   * - Figure
+     - F5
+     - F6
+   * - Runs of the own bench
+     - 11
+     - 12
+   * - Own bench simulation, bench check (s)
+     - 21.9
+     - 26.3
+   * - Own bench on the mutant netlist, first pass (s)
+     - 25.5
+     - 30.2
+   * - Lines and branches, both benches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants over all modules, both benches
+     - 28 of 30
+     - 28 of 30
+   * - Mutants over all modules, own bench alone
+     - 26 of 30
+     - 26 of 30
+   * - Mutants in control logic, both benches
+     - 17 of 20
+     - 17 of 20
+   * - Mutants in control logic, own bench alone
+     - 17 of 20
+     - 17 of 20
+
+The tracker run takes 2.0 s. The eleven older runs took 24.3 s in F6
+against 21.9 s in F5, because the sign-off run beside them loaded the
+machine more. Run one after another from the F6 build, the twelve runs took
+25.7 s. Every figure is below the 40 s limit.
+
+9 Survivors That No Run at the Pins Can Catch
+=============================================
+
+The reasons below are reasoned from the RTL and the specification, and are
+not proved. None of their proofs finished within the tool's limits. They hold
+with test_mode and scan_en low, as the specification requires in operation.
+
+Mutant 105 changes the node register only at a tracker edge at which
+``sweep_final`` and ``stack_in_valid`` are both high. ``sweep_final`` is high
+for one tracker cycle, the one after the sweep's last stack entered the
+input register, and falls before ``sweep_busy`` stops the tracker clock. A
+sweep delivers exactly N stacks, and the lanes take their nodes four cycles
+apart, so stacks reach the tracker at least four cycles apart. The next
+sweep starts only after ``sweep_done``, and its first stack follows a table
+read and a whole lane slot. In the runs watched it came 42 cycles after the
+sweep's end at the closest, for a step held behind the sweep. A watch in an
+RTL copy of the tracker counted 1,389 sweep ends over the twelve runs, none
+with a stack in the same cycle.
+
+Mutant 16 keeps the energy register of channel 16 (level 8, Z) through a
+reset. The register is clocked only when the front end writes that channel,
+which every whole sample packet does with its bytes 73 to 75, before its
+last byte. It is read only after a sample packet is accepted. The bytes of a
+packet cut by a reset are stray after the clear, so the first packet
+accepted after any reset has rewritten the register before it is read.
+
+Mutant 94 leaves ``toggle_sampled`` without its reset, but the register still
+copies ``board_toggle`` at every CLK edge. ``board_toggle`` is 0 from the
+moment rst_n falls, because the CLK_BRD reset asserts at once, and
+``brd_phase`` is held in reset meanwhile. rst_n must stay low for four
+CLK_BRD cycles with both clocks running (specification, section 8), so from
+the first CLK edge of every legal reset the register holds 0, its reset
+value. Only a reset with CLK stopped could tell the two apart.
+
+Mutant 100 toggles bit 0 of ``rotation_count`` only in cycles in which the
+front end neither accepts a step nor rotates. In those cycles every term that
+reads the count is gated off: ``fetch`` and ``difference_valid`` by
+``rotating``, ``difference_shift`` by the ring clock, and ``shift_lta`` by
+the valid tag that travels beside it. Each rotation starts with an accept,
+which loads 0, and no accept comes during a rotation, because ``computing``
+holds ``step_busy`` until the CF values are ready.
+
+The extra bench's register probes catch 16, 94 and 100 on an RTL copy (F4),
+but they have no probe in the mutant netlist. Mutant 18 was left undecided
+by its proof in F5 and F6, after F3 and F4 had proved it equivalent, and its
+reason in section 2 still holds.
+
+Gatesim and the layout checks were not run, so the tracker run has not yet
+been simulated on the netlists. The next full sign-off run will do so.

@@ -289,8 +289,8 @@ run.
 =========
 
 The record of each run gives the tool's lines, the cause found and the fix
-that followed. P1 to P3 are in placement.rst, and the function run F1 in
-function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
+that followed. P1 to P3 are in placement.rst, and the function runs F1 to F6
+in function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
 G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
 pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
 second pass (R4 to S5) in second_pass.rst, and the third (R7 to S7) in
