@@ -104,8 +104,8 @@ walk = {
 # Leads
 # =============================================================================
 # A side with fewer pads than leads leaves the lead after its middle pad
-# unbonded, which keeps every bond wire within 3% of the side of its lead and
-# puts the open lead between the two clocks on the south side.
+# unbonded, which keeps its bond wires nearest to straight and puts the open
+# lead between the two clocks on the south side.
 rows = []
 unbonded = []
 for number, side in enumerate(SIDE_ORDER):
