@@ -9,8 +9,8 @@ The plan was reviewed against the implementation specification before any
 design work, by working concrete cases through it and recomputing its
 budgets from the kit's Liberty and LEF files. A second reading of the plan
 and the specification added two cases (R-7 and R-8). Each finding, its fix
-and the test or run that covers it are listed below. A row whose run comes
-later in the flow stays open until that run has been made.
+and the test or run that covers it are listed below. Every row is closed by
+release run S8, the clean-checkout run of the whole flow and sign-off.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -26,49 +26,49 @@ later in the flow stays open until that run has been made.
      - High
      - The handshake is closed in CLK_BRD. A two-entry output stage advances at every edge with out_valid and out_ready high, with out_ready taken from its pad without a register. The CLK queue refills the stage through the aligned transfer.
      - Bench run test=handshake (out_ready held high, random, and low for long stalls; every byte once and in order; data held while stalled)
-     - Closed
+     - Closed. The bench check of release run S8 passes this run
    * - DR-2
      - The 24 weights are rewritten while a sweep runs. The writes span two node slots, so one node is stacked with a mix of old and new weights, and a lower node count stops or wraps the sweep part-way.
      - Medium
      - Every setting is copied when the step's sample packet completes and stays with the step until its sweep ends (see R-8).
      - Bench run test=snapshot (writes in mid-sweep and while a step is held; each checked step is shown to differ between the two register sets)
-     - Closed
+     - Closed. The bench check of release run S8 passes this run
    * - DR-3
      - sg13g2_IOPadOut16mA limits its pad pin to 2.10 pF at slow and 6.50 pF at fast, so the board's 10 pF fails the electrical check on all eleven outputs at every corner.
      - Medium
      - The eleven output pad pins are listed under the sign-off configuration's timing.macro_pin with the board load as the reason, and are held to the tables' 15 pF range.
      - Sign-off timing electrical items at every corner, and the board pad report of clock to output into 10 pF, on the routed chip
-     - Closed. Sign-off run S2 passes every electrical item with the pads so held, and the board pad report on the routed chip (run R3) gives 8.860 ns of the 12.0 ns output valid time into 10 pF at slow
+     - Closed. Release run S8 passes every electrical item with the pads so held, and its board pad report gives 8.860 ns of the 12.0 ns output valid time into 10 pF at slow
    * - DR-4
      - The lanes and crossbar come to about 15,600 placed cells, which would fill a 354 um spine to 80% and push lanes 1.7 mm from the far ring bank.
      - Medium
      - The table channels are narrowed from 160 to 90 um, which widens the spine to 494 um (0.67 mm2).
      - Placement report of the flow (spine density and the longest lane-to-bank net), recorded in runs/
-     - Closed
+     - Closed. The placement report of release run S8 gives 15,044 cells in the spine at 40.5% density, all 10,236 lane cells inside, and a longest lane-to-bank net of 842 um between pins 1,125 um apart
    * - DR-5
      - A clock trunk at x 1,300 falls on u_ring_bank[4], which blocks Metal1 to Metal4, and the gaps between banks were closed by soft blockages.
      - Medium
      - Both trunks run up the 50 um gap between u_ring_bank[3] and u_ring_bank[4], kept for them and the record bus with clock buffers admitted. The insertion estimate is redone at 3.8 mm (2.6 ns of 3.5).
      - The project's insertion and skew report on the routed layout, at every corner
-     - Closed. On the routed chip (run R3, sign-off run S2's SPEF) the latest sink is at 2.911 ns at slow and the spread is 0.601 ns
+     - Closed. On the routed chip of release run S8 the latest sink is at 2.911 ns at slow and the spread is 0.601 ns
    * - DR-6
      - rst_n falls after byte 4 of an event packet. The output registers clear asynchronously, so the pins change at any phase of CLK_BRD and the controller can take a byte with out_valid high and some data bits cleared.
      - Medium
      - The board output registers take their reset at a CLK_BRD edge, and out_valid stays low through reset and the memory clear. A packet cut by reset is lost, and the controller is reset with the chip.
      - Bench run test=reset_output (reset in each byte of a packet; pins change only at CLK_BRD edges in every run)
-     - Closed
+     - Closed. The bench check of release run S8 passes this run
    * - R-7
      - The tables hold travel times. Channel A's arrival is 100 steps after the origin and channel B's 300. Reading cf(c, t - d) meets A's peak at t = origin + 200 and B's at origin + 600, so the true node never stacks them, while a model written from the same formula agrees with the RTL.
      - High
      - The stack reads ring index (s + 1 + d) mod 1024, that is cf(c, s - 1023 + d), so every channel is read at its arrival from the common origin s - 1023.
      - Bench run test=workload (travel times of all 2,048 nodes computed from the grid geometry, arrivals of a source at node 1,387, and the event of step 1,033 names that node)
-     - Closed
+     - Closed. The bench check of release run S8 passes this run
    * - R-8
      - Sample packet N ends at cycle 0 and its sweep starts about 100 cycles later. A weight rewrite that starts at cycle 70 gives step N about 15 new and 9 old weights, and a rewrite sent after step N's samples still reaches step N.
      - Medium
      - Each sample packet, as it completes, takes the whole register file for its own step, including the STA and LTA shifts, so bus order alone decides the outcome.
      - Bench run test=snapshot (writes sent after a sample packet whose step is still held)
-     - Closed
+     - Closed. The bench check of release run S8 passes this run
 
 2 Checked and Found Sound
 =========================

@@ -387,5 +387,31 @@ but they have no probe in the mutant netlist. Mutant 18 was left undecided
 by its proof in F5 and F6, after F3 and F4 had proved it equivalent, and its
 reason in section 2 still holds.
 
-Gatesim and the layout checks were not run, so the tracker run has not yet
-been simulated on the netlists. The next full sign-off run will do so.
+The tracker run was simulated on the netlists in run F7 (section 10).
+
+10 Run F7
+=========
+
+F7 is ``signoff run signoff/msap_chip.toml --only
+design,bench,gatesim,coverage,mutants -j 4`` on commit bc24fe1, which holds
+the tracker run, in the build folder of R7. R7's synthesized and final
+netlists equal those of the release run S8 byte for byte. F7 ran beside
+S8's drc check.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 147 s
+   PASS  coverage     3 of 3 items passed, 431 s
+   PASS  gatesim      24 of 24 items passed, 1440 s
+   PASS  mutants      2 of 2 items passed, 1593 s
+         all:     29 of 30 caught (2 others proved equivalent)
+         control: 17 of 20 caught (1 others proved equivalent)
+         note: all: 90.0% by the design's own bench alone
+         note: control: 85.0% by the design's own bench alone
+
+The tracker run passes on both netlists, which gatesim simulates. Mutant 18
+was proved equivalent again, so the own bench alone catches 27 of 30 and 17
+of 20, as in the release run S8, whose bench did not yet hold the tracker
+run. The survivors are 16, 94, 100 and 105 of section 9, and 9 and 12,
+which only the extra bench catches.

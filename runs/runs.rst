@@ -284,14 +284,25 @@ run.
      - 0 counted (987 Pad.fR of the kit's bond pads noted)
      - 0.839
      - 37,646
+   * - S8
+     - Release run: clean checkout rebuilt to GDS (R7 byte for byte), every check with the release bars, SIGNOFF PASS, own scripts PASS, views
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - Not run
+     - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release, run in S7
+     - 0.839
+     - 37,646
 
 2 Records
 =========
 
 The record of each run gives the tool's lines, the cause found and the fix
-that followed. P1 to P3 are in placement.rst, and the function runs F1 to F6
+that followed. P1 to P3 are in placement.rst, and the function runs F1 to F7
 in function.rst. P4, C1 and G1 are in placement.rst and clock_route.rst, P5,
 G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
 pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
-second pass (R4 to S5) in second_pass.rst, and the third (R7 to S7) in
-third_pass.rst.
+second pass (R4 to S5) in second_pass.rst, the third (R7 to S7) in
+third_pass.rst, and the release run S8 with its worst paths and the
+read-back of the views in release.rst.
