@@ -28,10 +28,11 @@ are numbered counterclockwise from lead 1 at the north end of the west side,
 the east side 33 to 48 and the north side 49 to 64.
 
 The south side has 15 pads for its 16 leads. Lead 25, between clk (lead 24)
-and clk_brd (lead 26), is left unbonded and has no connection to the die. Skipping the middle lead keeps the south bond wires
-nearest to straight, since the side's 15 pads are spread over the length
-of its 16 leads, and the open lead separates the two clock wires. The other sides bond pad n to lead n of the
-side.
+and clk_brd (lead 26), is left unbonded and has no connection to the die.
+Skipping the middle lead keeps the south bond wires nearest to straight,
+since the side's 15 pads are spread over the length of its 16 leads, and the
+open lead separates the two clock wires. The other sides bond pad n to lead
+n of the side.
 
 Every pad has a 70 x 70 um bond pad on TopMetal2 outside the pad cell. The
 pad list below is written by ``make views`` (flow/pad_list.py), which finds
@@ -745,12 +746,13 @@ out_valid falls at the first CLK_BRD edge after rst_n falls and no pin
 changes between CLK_BRD edges.
 
 Each clock domain leaves reset two of its own edges after rst_n rises, so
-CLK_BRD can leave reset up to two CLK_BRD cycles after CLK. The chip then writes zero to every ring entry and delay record, which
-takes 2,048 CLK cycles. The input bus drops every byte until the clear has
-finished and counts each in the DROPPED counter. A byte presented earlier
-than 1,024 CLK_BRD cycles after rst_n rises is always dropped, and one
-presented 1,040 CLK_BRD cycles or more after it is always received. out_valid
-stays low through reset and the clear.
+CLK_BRD can leave reset up to two CLK_BRD cycles after CLK. The chip then
+writes zero to every ring entry and delay record, which takes 2,048 CLK
+cycles. The input bus drops every byte until the clear has finished and
+counts each in the DROPPED counter. A byte presented earlier than 1,024
+CLK_BRD cycles after rst_n rises is always dropped, and one presented 1,040
+CLK_BRD cycles or more after it is always received. out_valid stays low
+through reset and the clear.
 
 The output bus has no framing signal, so a packet cut by reset is lost and the
 board controller must be reset with the chip. The controller counts 10 bytes

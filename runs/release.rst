@@ -331,8 +331,8 @@ wrote the 18 views in 317 s. The GDS is the sealed, filled layout of S8.
    40efe4ade1f7037bb91ccede03646b65a4912403a8cbace35ebd2c34d5b5db04  msap_chip.gds
 
 Lines of the board pad report of the views, on their own SPEF, are given
-below: the three smallest margins, the latest output and the verdicts. Apart from
-the line that names the SPEF, the report is line for line the one that
+below: the three smallest margins, the latest output and the verdicts. Apart
+from the line that names the SPEF, the report is line for line the one that
 ``make signoff`` made on the sign-off run's SPEF, in both modes at both
 corners.
 
