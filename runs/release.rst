@@ -104,11 +104,11 @@ extra rules. S7 judged the same layout (KLayout's LayoutDiff finds the two
 GDS identical) with the extra rules and counted 0 markers.
 
 Every figure of the command equals S7's, and the record check compared all
-14 figures of runs/signoff.csv within its tolerance. Only the figures that
-the release bars change differ: branch coverage 99.6% and mutants 27 of 30
-by the design's own bench alone, where S7 counted the extra bench too
-(100% and 29 of 30). The timing reports of both modes at every corner are
-byte for byte those of S7.
+14 figures of runs/signoff.csv within its tolerance. Only the RTL
+simulation's run time and the figures that the release bars change differ:
+branch coverage 99.6% and mutants 27 of 30 by the design's own bench alone,
+where S7 counted the extra bench too (100% and 29 of 30). The timing reports
+of both modes at every corner are byte for byte those of S7.
 
 .. list-table:: Timing of S8, extracted, 5% OCV
    :header-rows: 1
