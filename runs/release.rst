@@ -379,6 +379,9 @@ below.
      - Included in the Integration Notes, section 2
      - 63 pads, lead 25 unbonded
 
+``make layout-picture`` on S8's final DEF gave runs/layout.png byte for
+byte.
+
 The typical corner's Liberty models, the SDC other than through OpenSTA and
 the GDS's contents below the top cell were not read back. The clock pin
 skew that the chip tolerates (Integration Notes, section 4) was read from
