@@ -73,7 +73,6 @@ last, after 87 min, with the verdict below.
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        15 of 15 items passed, 26 s
@@ -97,7 +96,9 @@ last, after 87 min, with the verdict below.
 
 Lines of the other checks (size, structure, crossings, placement, antenna,
 grid, parasitics, electrical, corners, macros, exceptions, constrained,
-clocks, sdc and rtl), all PASS, are left out above. At a release of over
+clocks, sdc and rtl), all PASS, and the lock check's line, not applicable
+because the clean checkout had no locked folder beside it, are left out
+above. At a release of over
 10,000 cells the command leaves the kit's extra DRC rules out, so S8's drc
 ran 591 KLayout rules and the density rules, where S7 ran 863 with the
 extra rules. S7 judged the same layout (KLayout's LayoutDiff finds the two
