@@ -283,7 +283,9 @@ for name, count in placed.items():
 # Output
 # =============================================================================
 start = started(f"writing {OUT}")
+# No write time in the header, so that a rebuild gives the same checksum
 options = db.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(OUT, options)
 print(f"fill_gds.py: wrote {OUT} in {time.time() - begin:.0f} s")
