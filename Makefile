@@ -23,17 +23,19 @@ CONSTRAINTS  := $(wildcard constraints/*.sdc)
 
 # A stage runs again only when the content of its inputs changes: its stamp
 # holds a hash of every input file, and is written after the stage succeeds.
+# A fourth argument names another build folder for the stamp.
+STAGE_FOLDER = $(or $(4),$(BUILD))
 define stage
-	@mkdir -p $(BUILD)
+	@mkdir -p $(STAGE_FOLDER)
 	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
-	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ]; then \
+	if [ -f $(STAGE_FOLDER)/$(1).stamp ] && [ "$$(cat $(STAGE_FOLDER)/$(1).stamp)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
-	    rm -f $(BUILD)/$(1).stamp; \
+	    rm -f $(STAGE_FOLDER)/$(1).stamp; \
 	    start=$$(date +%s); \
-	    ( $(3) ) || { echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
+	    ( $(3) ) || { echo "$(1): failed, see $(STAGE_FOLDER)/$(1).log"; exit 1; }; \
 	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	    echo $$hash > $(BUILD)/$(1).stamp; \
+	    echo $$hash > $(STAGE_FOLDER)/$(1).stamp; \
 	fi
 endef
 
@@ -109,19 +111,25 @@ check-floorplan-fault: place
 	    echo "check-floorplan-fault: the turned SRAM was not caught (exit $$status)"; exit 1; \
 	fi
 
+# The own checks read the layout of CHECK_BUILD, which CHECK_STAGE makes:
+# release 1.0's by default, ECO 1's from the eco1 targets.
+CHECK_BUILD  ?= $(BUILD)
+CHECK_STAGE  ?= finish
+CHECK_DESIGN ?= design.json
+
 # Scan shift through all eight chains of the final netlist
-scan-shift: finish
-	python3 scripts/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan_shift
+scan-shift: $(CHECK_STAGE)
+	python3 scripts/scan_shift.py $(CHECK_BUILD)/final.v --work $(CHECK_BUILD)/scan_shift
 
 # Two neighbouring scan inputs swapped on chain 3 must fail that chain alone.
-scan-shift-fault: finish
+scan-shift-fault: $(CHECK_STAGE)
 	@set +e; \
-	python3 scripts/scan_shift.py $(BUILD)/final.v --work $(BUILD)/scan_shift_fault --break-chain 3 \
-	    > $(BUILD)/scan_shift_fault.txt 2>&1; \
+	python3 scripts/scan_shift.py $(CHECK_BUILD)/final.v --work $(CHECK_BUILD)/scan_shift_fault --break-chain 3 \
+	    > $(CHECK_BUILD)/scan_shift_fault.txt 2>&1; \
 	status=$$?; \
-	cat $(BUILD)/scan_shift_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL chain 3:" $(BUILD)/scan_shift_fault.txt && \
-	    grep -q "^scan_shift: 7 passed, 1 failed$$" $(BUILD)/scan_shift_fault.txt; then \
+	cat $(CHECK_BUILD)/scan_shift_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL chain 3:" $(CHECK_BUILD)/scan_shift_fault.txt && \
+	    grep -q "^scan_shift: 7 passed, 1 failed$$" $(CHECK_BUILD)/scan_shift_fault.txt; then \
 	    echo "scan-shift-fault: the broken link was caught"; \
 	else \
 	    echo "scan-shift-fault: the broken link was not caught (exit $$status)"; exit 1; \
@@ -152,8 +160,9 @@ test-early: place
 
 # A run without reset must show unknown outputs, or the check proves nothing
 test-xcheck:
-	python3 tests/xcheck/run_xcheck.py
-	@if python3 tests/xcheck/run_xcheck.py --no-reset --build build/verif/xcheck_fault > build/verif/xcheck_fault.log 2>&1; then \
+	python3 tests/xcheck/run_xcheck.py --design $(CHECK_DESIGN) --build $(CHECK_BUILD)/xcheck
+	@if python3 tests/xcheck/run_xcheck.py --design $(CHECK_DESIGN) --no-reset --build $(CHECK_BUILD)/xcheck_fault \
+	    > $(CHECK_BUILD)/xcheck_fault.log 2>&1; then \
 	    echo "test-xcheck: the run without reset passed"; exit 1; \
 	else \
 	    echo "test-xcheck: the run without reset was caught"; \
@@ -174,3 +183,4 @@ picture: place
 # =============================================================================
 include flow/backend.mk
 include flow/signoff.mk
+include flow/eco1.mk

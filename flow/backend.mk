@@ -39,19 +39,26 @@ eco: route
 # filler script is not used: its Activ and poly step runs for hours on a die
 # of this size, and without that step Activ and Metal1 stay under their
 # density limits.
+FINISH_INPUTS := flow/finish.tcl flow/finish_gds.py flow/fill_gds.py $(CONFIG)
+
+# Filler cells, final database, DEF and netlist, then the GDS, in the folder
+# $(1)
+define finish_commands
+BUILD=$(1) $(OPENROAD) flow/finish.tcl > $(1)/finish.log 2>&1 && \
+$(KLAYOUT_PYTHON) flow/finish_gds.py $(1)/final.def $(1)/final_cells.gds >> $(1)/finish.log 2>&1 && \
+$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+    -rd input=$(1)/final_cells.gds -rd output=$(1)/final_sealed.gds >> $(1)/finish.log 2>&1 && \
+$(KLAYOUT_PYTHON) flow/fill_gds.py $(1)/final_sealed.gds $(1)/final.gds >> $(1)/finish.log 2>&1 && \
+rm -f $(1)/final_cells.gds $(1)/final_sealed.gds
+endef
+
 finish: eco
-	$(call stage,finish,$(BUILD)/5_2_eco.odb flow/finish.tcl flow/finish_gds.py flow/fill_gds.py $(CONFIG),\
-	    $(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log 2>&1 && \
-	    $(KLAYOUT_PYTHON) flow/finish_gds.py $(BUILD)/final.def $(BUILD)/final_cells.gds >> $(BUILD)/finish.log 2>&1 && \
-	    $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
-	        -rd input=$(BUILD)/final_cells.gds -rd output=$(BUILD)/final_sealed.gds >> $(BUILD)/finish.log 2>&1 && \
-	    $(KLAYOUT_PYTHON) flow/fill_gds.py $(BUILD)/final_sealed.gds $(BUILD)/final.gds >> $(BUILD)/finish.log 2>&1 && \
-	    rm -f $(BUILD)/final_cells.gds $(BUILD)/final_sealed.gds)
+	$(call stage,finish,$(BUILD)/5_2_eco.odb $(FINISH_INPUTS),$(call finish_commands,$(BUILD)))
 
 # =============================================================================
 # Hand-off views
 # =============================================================================
-VIEWS        := $(BUILD)/views
+VIEWS        := $(CHECK_BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
@@ -64,44 +71,44 @@ VIEW_FILES   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEW_CORNERS:%=$(DESIG
                 $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(DESIGN)_$(mode)_%.lib)) \
                 $(DESIGN)_pads.txt $(DESIGN)_pads.rst $(DESIGN)_board_pads.txt $(DESIGN)_gds.txt
 comma        := ,
-VIEW_INPUTS  := $(BUILD)/final.odb $(BUILD)/final.gds flow/views.tcl flow/pad_list.py $(PLAN) \
+VIEW_INPUTS  := $(CHECK_BUILD)/final.odb $(CHECK_BUILD)/final.gds flow/views.tcl flow/pad_list.py $(PLAN) \
                 scripts/board_pads.tcl $(CONFIG) $(CONSTRAINTS)
 
 # A view that is missing or empty clears the stamp, so that the next run
 # makes the views again. The board pad report is written whatever its
 # verdicts, which make board-pads judges, but a section without its verdict
 # line fails the views.
-views: finish
+views: $(CHECK_STAGE)
 	$(call stage,views,$(VIEW_INPUTS),\
-	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && : > $(BUILD)/views.log && \
-	    cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds && \
+	    rm -rf $(VIEWS) && mkdir -p $(VIEWS) && : > $(CHECK_BUILD)/views.log && \
+	    cp $(CHECK_BUILD)/final.gds $(VIEWS)/$(DESIGN).gds && \
 	    ( cd $(VIEWS) && stat -c '%n %s bytes' $(DESIGN).gds && sha256sum $(DESIGN).gds ) > $(VIEWS)/$(DESIGN)_gds.txt && \
 	    for run in $(VIEW_RUNS); do \
 	        IFS=: read -r view mode corner <<< "$$run"; \
 	        began=$$(date +%s); \
-	        echo "views: $$run" >> $(BUILD)/views.log; \
-	        VIEW=$$view MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl >> $(BUILD)/views.log 2>&1 || exit 1; \
+	        echo "views: $$run" >> $(CHECK_BUILD)/views.log; \
+	        BUILD=$(CHECK_BUILD) VIEW=$$view MODE=$$mode CORNER=$$corner $(OPENROAD) flow/views.tcl >> $(CHECK_BUILD)/views.log 2>&1 || exit 1; \
 	        echo "views: $$run done in $$(( $$(date +%s) - began )) s"; \
 	    done && \
-	    $(OPENROAD_PY_QUIET) flow/pad_list.py $(BUILD)/final.odb \
-	        $(VIEWS)/$(DESIGN)_pads.txt $(VIEWS)/$(DESIGN)_pads.rst >> $(BUILD)/views.log 2>&1 && \
+	    $(OPENROAD_PY_QUIET) flow/pad_list.py $(CHECK_BUILD)/final.odb \
+	        $(VIEWS)/$(DESIGN)_pads.txt $(VIEWS)/$(DESIGN)_pads.rst >> $(CHECK_BUILD)/views.log 2>&1 && \
 	    : > $(VIEWS)/$(DESIGN)_board_pads.txt && \
 	    for mode in $(BOARD_MODES); do \
 	        for corner in slow fast; do \
-	            DATABASE=$(BUILD)/final.odb CORNER=$$corner MODE=$$mode SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
-	                $(OPENROAD) scripts/board_pads.tcl > $(BUILD)/views_board_pads_$${mode}_$$corner.txt 2>&1; \
-	            grep -q "^board pads $$mode $$corner: " $(BUILD)/views_board_pads_$${mode}_$$corner.txt || \
+	            DATABASE=$(CHECK_BUILD)/final.odb CORNER=$$corner MODE=$$mode SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	                $(OPENROAD) scripts/board_pads.tcl > $(CHECK_BUILD)/views_board_pads_$${mode}_$$corner.txt 2>&1; \
+	            grep -q "^board pads $$mode $$corner: " $(CHECK_BUILD)/views_board_pads_$${mode}_$$corner.txt || \
 	                { echo "views: board pad report of $$mode $$corner has no verdict"; exit 1; }; \
-	            sed -n '/^board pads$(comma) /$(comma)$$p' $(BUILD)/views_board_pads_$${mode}_$$corner.txt >> $(VIEWS)/$(DESIGN)_board_pads.txt; \
+	            sed -n '/^board pads$(comma) /$(comma)$$p' $(CHECK_BUILD)/views_board_pads_$${mode}_$$corner.txt >> $(VIEWS)/$(DESIGN)_board_pads.txt; \
 	            echo >> $(VIEWS)/$(DESIGN)_board_pads.txt; \
 	        done; \
 	    done && \
-	    grep "^board pads [a-z]* [a-z]*: " $(VIEWS)/$(DESIGN)_board_pads.txt)
+	    grep "^board pads [a-z]* [a-z]*: " $(VIEWS)/$(DESIGN)_board_pads.txt,$(CHECK_BUILD))
 	@missing=0; \
 	for file in $(VIEW_FILES); do \
 	    [ -s $(VIEWS)/$$file ] || { echo "views: $(VIEWS)/$$file missing or empty"; missing=1; }; \
 	done; \
-	[ $$missing -eq 0 ] || { rm -f $(BUILD)/views.stamp; exit 1; }; \
+	[ $$missing -eq 0 ] || { rm -f $(CHECK_BUILD)/views.stamp; exit 1; }; \
 	echo "views: all $(words $(VIEW_FILES)) views in $(VIEWS)"
 
 # =============================================================================
@@ -111,22 +118,22 @@ views: finish
 # database. Otherwise the script extracts its own.
 SIGNOFF_SPEF := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
-clock-report: finish
+clock-report: $(CHECK_STAGE)
 	@spefs=""; \
 	for pair in $(SIGNOFF_SPEF); do \
 	    spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
-	    [ -f $$spef ] && [ $$spef -nt $(BUILD)/final.odb ] && spefs="$$spefs --spef $${pair%%:*}=$$spef"; \
+	    [ -f $$spef ] && [ $$spef -nt $(CHECK_BUILD)/final.odb ] && spefs="$$spefs --spef $${pair%%:*}=$$spef"; \
 	done; \
-	python3 scripts/clock_report.py $(BUILD)/final.odb $$spefs --json $(BUILD)/clock_report.json
+	python3 scripts/clock_report.py $(CHECK_BUILD)/final.odb $$spefs --json $(CHECK_BUILD)/clock_report.json
 
 # With the insertion limit cut to 1 ns, the same database must fail on it.
-clock-report-fault: finish
+clock-report-fault: $(CHECK_STAGE)
 	@set +e; \
-	python3 scripts/clock_report.py $(BUILD)/final.odb --corners slow --modes func --insertion 1.0 \
-	    > $(BUILD)/clock_report_fault.txt 2>&1; \
+	python3 scripts/clock_report.py $(CHECK_BUILD)/final.odb --corners slow --modes func --insertion 1.0 \
+	    > $(CHECK_BUILD)/clock_report_fault.txt 2>&1; \
 	status=$$?; \
-	cat $(BUILD)/clock_report_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL func slow: insertion" $(BUILD)/clock_report_fault.txt; then \
+	cat $(CHECK_BUILD)/clock_report_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL func slow: insertion" $(CHECK_BUILD)/clock_report_fault.txt; then \
 	    echo "clock-report-fault: the tightened limit was caught"; \
 	else \
 	    echo "clock-report-fault: the tightened limit was not caught (exit $$status)"; exit 1; \
@@ -135,18 +142,18 @@ clock-report-fault: finish
 # =============================================================================
 # Wide TopMetal2 spacing
 # =============================================================================
-tm2-spacing: finish
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(BUILD)/final.gds
+tm2-spacing: $(CHECK_STAGE)
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHECK_BUILD)/final.gds
 
 # Two 10 um bars 4 um apart, between two straps over the south table, must
 # fail the check.
-tm2-spacing-fault: finish
+tm2-spacing-fault: $(CHECK_STAGE)
 	@set +e; \
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(BUILD)/final.gds \
-	    --add-bar 1400,440,1500,450 --add-bar 1400,454,1500,464 > $(BUILD)/tm2_spacing_fault.txt 2>&1; \
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(CHECK_BUILD)/final.gds \
+	    --add-bar 1400,440,1500,450 --add-bar 1400,454,1500,464 > $(CHECK_BUILD)/tm2_spacing_fault.txt 2>&1; \
 	status=$$?; \
-	cat $(BUILD)/tm2_spacing_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL spacing 4.000 um" $(BUILD)/tm2_spacing_fault.txt; then \
+	cat $(CHECK_BUILD)/tm2_spacing_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL spacing 4.000 um" $(CHECK_BUILD)/tm2_spacing_fault.txt; then \
 	    echo "tm2-spacing-fault: the added bars were caught"; \
 	else \
 	    echo "tm2-spacing-fault: the added bars were not caught (exit $$status)"; exit 1; \
@@ -157,5 +164,5 @@ tm2-spacing-fault: finish
 # =============================================================================
 .PHONY: layout-picture
 
-layout-picture: finish
-	$(KLAYOUT_PYTHON) scripts/layout_png.py $(BUILD)/final.def runs/layout.png 640
+layout-picture: $(CHECK_STAGE)
+	$(KLAYOUT_PYTHON) scripts/layout_png.py $(CHECK_BUILD)/final.def runs/layout.png 640

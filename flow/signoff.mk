@@ -11,31 +11,52 @@ BOARD_CORNERS      := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 BOARD_MODES        := func shift
 OPENROAD_PY_QUIET  := openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: signoff release power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
+.PHONY: signoff signoff-release signoff-eco1 signoff-level release release-eco1 power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
 
 # =============================================================================
 # Sign-off
 # =============================================================================
+# make signoff signs off release 1.0 and ECO 1, each with the command and
+# every own step on its own layout, and fails if either fails.
+ECO1_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml SIGNOFF_OUT=build/signoff/$(DESIGN)_eco1 \
+              CHECK_BUILD=build/$(DESIGN)_eco1 CHECK_STAGE=eco1 CHECK_DESIGN=build/$(DESIGN)_eco1/src/design.json \
+              SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco1-frozen"
+
+signoff:
+	@set +e; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release; first=$$?; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1; second=$$?; \
+	echo "make signoff: release 1.0 $$([ $$first -eq 0 ] && echo PASS || echo FAIL)," \
+	    "ECO 1 $$([ $$second -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+
+signoff-release: finish
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-level
+
+signoff-eco1: eco1
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-level $(ECO1_LEVEL)
+
 # Every step runs even after one has failed, so that one run shows all the
 # work left. The target fails if any step failed.
-signoff: finish
-	@mkdir -p $(BUILD)/signoff
+signoff-level: $(CHECK_STAGE)
+	@mkdir -p $(CHECK_BUILD)/signoff
 	@set +e; \
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/signoff_run.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee $(CHECK_BUILD)/signoff/signoff_run.log; \
 	status=$${PIPESTATUS[0]}; \
-	verdict=$$(grep "^SIGNOFF " $(BUILD)/signoff/signoff_run.log | tail -1); \
+	verdict=$$(grep "^SIGNOFF " $(CHECK_BUILD)/signoff/signoff_run.log | tail -1); \
 	summary=$$(printf '%-14s %-5s %s' "signoff run" $$([ $$status -eq 0 ] && echo PASS || echo FAIL) "$${verdict:-no verdict}, exit $$status"); \
 	[ $$status -eq 0 ] || failed=1; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step 2>&1 | tee $(BUILD)/signoff/$$step.log; \
+	    $(MAKE) --no-print-directory -f $(TOP_MAKEFILE) $$step 2>&1 | tee $(CHECK_BUILD)/signoff/$$step.log; \
 	    status=$${PIPESTATUS[0]}; \
 	    result=$$([ $$status -eq 0 ] && echo PASS || echo FAIL); \
 	    [ $$status -eq 0 ] || failed=1; \
-	    summary="$$summary"$$'\n'$$(printf '%-14s %-5s %s' $$step $$result "exit $$status, $(BUILD)/signoff/$$step.log"); \
+	    summary="$$summary"$$'\n'$$(printf '%-14s %-5s %s' $$step $$result "exit $$status, $(CHECK_BUILD)/signoff/$$step.log"); \
 	done; \
 	echo; \
-	echo "make signoff of $(DESIGN)"; \
+	echo "make signoff of $(SIGNOFF_CONFIG)"; \
 	echo "$$summary"; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: PASS"
@@ -44,28 +65,33 @@ signoff: finish
 # Release
 # =============================================================================
 # The release bars leave nothing open, and only the design's own bench counts
-# for the mutants. The hand-off views follow from the same build.
+# for the mutants. The hand-off views follow from the same build. Release
+# 1.0 is the routed chip, release 1.1 is ECO 1 on it.
 release:
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views
+
+release-eco1:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1 SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views $(ECO1_LEVEL)
 
 # =============================================================================
 # IR-drop feed points
 # =============================================================================
 # The [power] table in the configuration is generated from the layout, so a
 # changed pad ring or core ring must show here.
-power-sources: finish
-	$(OPENROAD_PY_QUIET) flow/power_sources.py $(BUILD)/final.odb --check $(SIGNOFF_CONFIG)
+power-sources: $(CHECK_STAGE)
+	$(OPENROAD_PY_QUIET) flow/power_sources.py $(CHECK_BUILD)/final.odb --check $(SIGNOFF_CONFIG)
 
 # The locked limits file holds no [power] table, so checked against it the
 # same database must fail.
-power-sources-fault: finish
+power-sources-fault: $(CHECK_STAGE)
 	@set +e; \
-	$(OPENROAD_PY_QUIET) flow/power_sources.py $(BUILD)/final.odb --check signoff/$(DESIGN).limits.toml \
-	    > $(BUILD)/power_sources_fault.txt 2>&1; \
+	$(OPENROAD_PY_QUIET) flow/power_sources.py $(CHECK_BUILD)/final.odb --check signoff/$(DESIGN).limits.toml \
+	    > $(CHECK_BUILD)/power_sources_fault.txt 2>&1; \
 	status=$$?; \
-	cat $(BUILD)/power_sources_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL signoff/$(DESIGN).limits.toml does not hold" $(BUILD)/power_sources_fault.txt; then \
+	cat $(CHECK_BUILD)/power_sources_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL signoff/$(DESIGN).limits.toml does not hold" $(CHECK_BUILD)/power_sources_fault.txt; then \
 	    echo "power-sources-fault: the missing table was caught"; \
 	else \
 	    echo "power-sources-fault: the missing table was not caught (exit $$status)"; exit 1; \
@@ -76,21 +102,21 @@ power-sources-fault: finish
 # =============================================================================
 # The sign-off run's parasitics are used where they are newer than the
 # database. Otherwise the script extracts its own.
-board-pads: finish
+board-pads: $(CHECK_STAGE)
 	@set +e; \
 	failed=0; \
 	for pair in $(BOARD_CORNERS); do \
 	    corner=$${pair%%:*}; \
 	    spef=$(SIGNOFF_OUT)/parasitics/$${pair#*:}.spef; \
-	    [ -f $$spef ] && [ $$spef -nt $(BUILD)/final.odb ] || spef=""; \
+	    [ -f $$spef ] && [ $$spef -nt $(CHECK_BUILD)/final.odb ] || spef=""; \
 	    for mode in $(BOARD_MODES); do \
-	        DATABASE=$(BUILD)/final.odb CORNER=$$corner MODE=$$mode SPEF=$$spef \
-	            $(OPENROAD) scripts/board_pads.tcl > $(BUILD)/board_pads_$${mode}_$$corner.txt 2>&1; \
+	        DATABASE=$(CHECK_BUILD)/final.odb CORNER=$$corner MODE=$$mode SPEF=$$spef \
+	            $(OPENROAD) scripts/board_pads.tcl > $(CHECK_BUILD)/board_pads_$${mode}_$$corner.txt 2>&1; \
 	        status=$$?; \
-	        sed -n '/^NOTE/p; /^board pads, /,$$p' $(BUILD)/board_pads_$${mode}_$$corner.txt; \
+	        sed -n '/^NOTE/p; /^board pads, /,$$p' $(CHECK_BUILD)/board_pads_$${mode}_$$corner.txt; \
 	        if [ $$status -ne 0 ]; then \
-	            grep -q "^board pads $$mode $$corner: FAIL" $(BUILD)/board_pads_$${mode}_$$corner.txt || \
-	                tail -20 $(BUILD)/board_pads_$${mode}_$$corner.txt; \
+	            grep -q "^board pads $$mode $$corner: FAIL" $(CHECK_BUILD)/board_pads_$${mode}_$$corner.txt || \
+	                tail -20 $(CHECK_BUILD)/board_pads_$${mode}_$$corner.txt; \
 	            failed=1; \
 	        fi; \
 	    done; \
@@ -99,13 +125,13 @@ board-pads: finish
 
 # With the output valid time cut to 2 ns, the same database must fail on
 # out_valid.
-board-pads-fault: finish
+board-pads-fault: $(CHECK_STAGE)
 	@set +e; \
-	DATABASE=$(BUILD)/final.odb CORNER=slow MODE=func BUDGET_OUTPUT_MAX=2.0 \
-	    $(OPENROAD) scripts/board_pads.tcl > $(BUILD)/board_pads_fault.txt 2>&1; \
+	DATABASE=$(CHECK_BUILD)/final.odb CORNER=slow MODE=func BUDGET_OUTPUT_MAX=2.0 \
+	    $(OPENROAD) scripts/board_pads.tcl > $(CHECK_BUILD)/board_pads_fault.txt 2>&1; \
 	status=$$?; \
-	sed -n '/^board pads, /,$$p' $(BUILD)/board_pads_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^out_valid  *valid .* FAIL$$" $(BUILD)/board_pads_fault.txt; then \
+	sed -n '/^board pads, /,$$p' $(CHECK_BUILD)/board_pads_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^out_valid  *valid .* FAIL$$" $(CHECK_BUILD)/board_pads_fault.txt; then \
 	    echo "board-pads-fault: the tightened budget was caught"; \
 	else \
 	    echo "board-pads-fault: the tightened budget was not caught (exit $$status)"; exit 1; \
@@ -114,17 +140,17 @@ board-pads-fault: finish
 # =============================================================================
 # Core utilization
 # =============================================================================
-utilization: finish
-	$(OPENROAD_PY) scripts/utilization.py $(BUILD)/final.odb
+utilization: $(CHECK_STAGE)
+	$(OPENROAD_PY) scripts/utilization.py $(CHECK_BUILD)/final.odb
 
 # A database that does not exist must fail the script, not read as empty.
 utilization-fault:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(CHECK_BUILD)
 	@set +e; \
-	$(OPENROAD_PY) scripts/utilization.py $(BUILD)/missing.odb > $(BUILD)/utilization_fault.txt 2>&1; \
+	$(OPENROAD_PY) scripts/utilization.py $(CHECK_BUILD)/missing.odb > $(CHECK_BUILD)/utilization_fault.txt 2>&1; \
 	status=$$?; \
-	cat $(BUILD)/utilization_fault.txt; \
-	if [ $$status -eq 1 ] && grep -q "^utilization: FAIL, no database" $(BUILD)/utilization_fault.txt; then \
+	cat $(CHECK_BUILD)/utilization_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^utilization: FAIL, no database" $(CHECK_BUILD)/utilization_fault.txt; then \
 	    echo "utilization-fault: the missing database was caught"; \
 	else \
 	    echo "utilization-fault: the missing database was not caught (exit $$status)"; exit 1; \

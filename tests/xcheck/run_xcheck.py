@@ -29,9 +29,11 @@ def main():
     parser.add_argument("--no-reset", action="store_true",
                         help="never assert rst_n, a run that must fail")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif", "xcheck"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design.json whose RTL is run")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(arguments.design) as handle:
         design = json.load(handle)
     os.makedirs(arguments.build, exist_ok=True)
     image = os.path.join(arguments.build, "xcheck.vvp")

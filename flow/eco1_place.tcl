@@ -1,0 +1,117 @@
+# =============================================================================
+# eco1_place.tcl: legalization and incremental route of ECO 1
+# =============================================================================
+
+source flow/config.tcl
+source flow/common.tcl
+set build $::env(BUILD)
+set lists $::env(ECO1_LISTS)
+set_thread_count $threads
+
+read_db $::env(ECO1_EDIT)
+read_libraries {slow fast}
+set ::clock_tree_built 1
+read_mode_constraints func
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+file mkdir $build/reports
+global_connect
+check_supply_pins
+
+set block [ord::get_db_block]
+set added [dict create]
+set file [open $lists/cells_added_db.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+    dict set added $name 1
+}
+close $file
+
+# =============================================================================
+# Legalization
+# =============================================================================
+# Only the new cells move. Every start cell is locked around the placer.
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+foreach name [dict keys $added] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco1: new cell $name is not in the database"
+    }
+}
+
+# The dry run stops here, with the fillers put back as the finish stage
+# puts them, so that the change can be counted before any routing.
+if {[info exists ::env(ECO1_DRY_RUN)] && $::env(ECO1_DRY_RUN)} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement
+    write_db $lists/dry_run.odb
+    exit
+}
+
+# =============================================================================
+# Incremental route
+# =============================================================================
+# Every net on a new cell, and every start net that gained or lost a pin,
+# is routed again. All other wires stay.
+set touched [dict create]
+foreach name [dict keys $added] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set file [open $lists/nets_touched_db.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+close $file
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco1: [dict size $added] new cells, [dict size $touched] nets routed again"
+set routed [open $lists/nets_rerouted.txt w]
+foreach name [lsort [dict keys $touched]] {
+    puts $routed $name
+}
+close $routed
+
+global_route -end_incremental -congestion_report_file $build/reports/eco1_congestion.rpt
+global_connect
+
+detailed_route \
+    -droute_end_iter      64 \
+    -output_drc           $build/reports/eco1_route_drc.rpt \
+    -verbose              1
+
+set round 0
+while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp
+    check_placement
+    detailed_route \
+        -droute_end_iter      64 \
+        -output_drc           $build/reports/eco1_route_drc.rpt \
+        -verbose              1
+    incr round
+}
+check_antennas -report_file $build/reports/eco1_antenna.txt
+write_db $build/5_route.odb
