@@ -79,3 +79,51 @@ stack being 1,560,600 in 21 bits. The SRAM access times, pad counts, board
 clock to output (8.0 of 12.0 ns), the input hold delay (1.6 to 1.75 ns), the
 reset release, node counts of 1 and 2,048, table commits, the overrun path and
 the scan scheme were recomputed and hold.
+
+3 Review of ECO 1
+=================
+
+The plan of ECO 1, the 16-bit hold-off, was reviewed against the
+implementation specification and release 1.0's specification, RTL, flow and
+sign-off configuration. Four serious faults and one minor one were shown,
+and the plan was fixed for each, as listed below.
+
+.. list-table:: Review findings of ECO 1
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - E-1
+     - The released decode selects weights and registers on write_address[4:0], and only the address check keeps 0x20 out. Once 0x20 is accepted, a write of 0x12 to HOLDOFF1 also sets WEIGHT0 to 0x12. Equivalence cannot see it, since the ECO's netlist comes from the same patched RTL.
+     - Serious
+     - The decode compares all eight address bits.
+     - Bench run test=malformed of the patched bench (a write to 0x20 accepted and not counted, then a step whose event changes if WEIGHT0 or WEIGHT1 were written; writes to 0x21, 0x3F, 0x80 and 0xFF counted), which fails on release 1.0's RTL
+     - Closed. The patched bench passes on the patched RTL (ECO_RUNS_BENCH)
+   * - E-2
+     - Clock leaves are built with at most eight sinks, and eight is the limit. Eight more flops on the nearest leaf give it up to 16. The reset and scan enable nets are in the same state.
+     - Serious
+     - Each group of up to eight new registers gets a new leaf buffer like its siblings', on a branch net with a free slot, and the tree is not rebuilt. The same holds for the reset and scan enable nets. The ECO stage writes the fanout of every net that it touched.
+     - Sign-off's electrical items and the clock report on the ECO layout, and the stage's fanout list
+     - ECO_RUNS_E2
+   * - E-3
+     - The hold-off comparison's cone holds the 32-bit subtraction of the step numbers, so copying whole cones removes released gates, and fillers move where cells are added. The frozen placement check counts a removed cell.
+     - Serious
+     - The ECO stage writes the lists of added and removed cells, fillers included, and the configuration lists them as exceptions with a reason. Start nets are reused wherever the new logic has an equal net, proved by SAT.
+     - Frozen check and goal on cells removed in the ECO's sign-off
+     - ECO_RUNS_E3
+   * - E-4
+     - Release synthesis maps plain flops and the scan stage swaps them later, so flops copied from the synthesized netlist have no scan pins, and stitching finds none.
+     - Serious
+     - The ECO stage makes the new registers as scan flops, as the scan stage makes every register, and stitches each group into the chain that passes nearest.
+     - Scan shift simulation through all eight chains of the ECO netlist, and the floorplan and scan check on the ECO layout
+     - ECO_RUNS_E4
+   * - E-5
+     - MALFORMED's next-state logic changes too, and the subtraction's cone makes the change a few hundred cells, not about 70, so goals set from the first estimate fail.
+     - Minor
+     - MALFORMED is named in the change, and the goals come from a dry run of the cone comparison.
+     - Goals check of the ECO's sign-off
+     - ECO_RUNS_E5

@@ -10,9 +10,9 @@ ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_CONFIG   := signoff/$(DESIGN)_eco1.toml
 RELEASE_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.rst tests/cases/*/*.hex)
 ECO1_SCRIPTS  := flow/eco1_compare.py flow/eco1_edit.py flow/eco1_place.tcl flow/extract.tcl flow/eco.tcl \
-                 flow/eco1_lists.py $(FINISH_INPUTS) $(CONSTRAINTS)
+                 $(FINISH_INPUTS) $(CONSTRAINTS)
 
-.PHONY: eco1-src eco1-cases eco1-synth eco1-dry-run eco1
+.PHONY: eco1-src eco1-cases eco1-synth eco1-dry-run eco1 eco1-frozen eco1-picture
 
 # =============================================================================
 # Patched copy of the sources
@@ -31,7 +31,7 @@ eco1-src:
 eco1-cases: eco1-src
 	rm -rf $(ECO1_BUILD)/cases_check
 	python3 $(ECO1_SRC)/model/gen_cases.py --out $(ECO1_BUILD)/cases_check > $(ECO1_BUILD)/cases_check.log 2>&1
-	diff -r $(ECO1_SRC)/tests/cases $(ECO1_BUILD)/cases_check
+	diff -r -x README.rst $(ECO1_SRC)/tests/cases $(ECO1_BUILD)/cases_check
 	@echo "eco1-cases: the patched cases equal the generator's"
 
 # =============================================================================
@@ -81,7 +81,38 @@ eco1: eco1-synth finish
 	    EXTRACT_DB=$(ECO1_BUILD)/5_route.odb EXTRACT_PREFIX=$(ECO1_BUILD)/route \
 	        BUILD=$(ECO1_BUILD) $(OPENROAD) flow/extract.tcl >> $(ECO1_BUILD)/eco1.log 2>&1 && \
 	    BUILD=$(ECO1_BUILD) $(OPENROAD) flow/eco.tcl >> $(ECO1_BUILD)/eco1.log 2>&1 && \
-	    $(call finish_commands,$(ECO1_BUILD)) && \
-	    $(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
-	        $(ECO1_LISTS) >> $(ECO1_BUILD)/eco1.log 2>&1,\
+	    $(call finish_commands,$(ECO1_BUILD)),\
 	    $(ECO1_BUILD))
+	$(call stage,eco1_lists,$(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb flow/eco1_lists.py,\
+	    $(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
+	        $(ECO1_LISTS) > $(ECO1_BUILD)/eco1_lists.log 2>&1,\
+	    $(ECO1_BUILD))
+	@cat $(ECO1_BUILD)/eco1_lists.log
+
+# =============================================================================
+# Function checks of the patched RTL
+# =============================================================================
+.PHONY: test-eco1-function
+
+test-eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/eco1_function
+
+# =============================================================================
+# Frozen exceptions and pictures
+# =============================================================================
+# The [frozen] exceptions of the configuration must be the lists of this
+# layout, as flow/eco1_lists.py writes them with --toml.
+eco1-frozen: eco1
+	$(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
+	    $(ECO1_LISTS) --check $(ECO1_CONFIG)
+
+# Writes the exceptions of this layout into the configuration.
+eco1-frozen-write: eco1
+	$(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
+	    $(ECO1_LISTS) --write $(ECO1_CONFIG)
+
+eco1-picture: eco1
+	$(KLAYOUT_PYTHON) scripts/layout_png.py $(ECO1_BUILD)/final.def runs/layout_eco1.png 640
+	$(KLAYOUT_PYTHON) scripts/eco1_png.py $(ECO1_BUILD)/final.def $(ECO1_LISTS)/added_boxes.txt \
+	    runs/layout_eco1_cells.png 800

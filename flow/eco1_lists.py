@@ -17,7 +17,11 @@ parser.add_argument("start_odb")
 parser.add_argument("eco_odb")
 parser.add_argument("lists", help="folder of the ECO's lists, written by eco1_edit.py")
 parser.add_argument("--check", metavar="CONFIG", help="the [frozen] exceptions of CONFIG must match")
+parser.add_argument("--write", metavar="CONFIG", help="write the [frozen] exceptions into CONFIG")
 arguments = parser.parse_args()
+
+
+boxes = {}
 
 
 def cells(path):
@@ -25,6 +29,8 @@ def cells(path):
     odb.read_db(database, path)
     found = {}
     for inst in database.getChip().getBlock().getInsts():
+        box = inst.getBBox()
+        boxes[inst.getName().replace("\\", "")] = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
         found[inst.getName().replace("\\", "")] = (inst.getMaster().getName(), inst.getLocation(),
                                                    inst.getOrient())
     return found
@@ -64,10 +70,12 @@ figures = {
 }
 
 # The frozen check of the sign-off keeps placement and clock tree apart
-# from these cells: every removed or moved start cell, fillers included, and
-# every added cell on a clock net (the new registers and leaf buffers).
-exceptions = sorted(set(removed) | set(moved) | set(resized) |
-                    {name for name in added if eco[name][0] not in FILLERS})
+# from these cells: every removed, moved or resized start cell, and every
+# added clock sink or clock buffer (the new registers and leaf buffers).
+# Fillers are listed above but are no change to that check.
+CLOCK_CELLS = ("sg13g2_sdf", "sg13g2_dfrbp")
+exceptions = sorted({name for name in set(removed) | set(moved) | set(resized) if start[name][0] not in FILLERS} |
+                    {name for name in added if eco[name][0].startswith(CLOCK_CELLS) or "clock_buffer" in name})
 
 with open(os.path.join(arguments.lists, "final_added.txt"), "w") as out:
     out.write("".join(f"{name} {eco[name][0]}\n" for name in added))
@@ -75,6 +83,9 @@ with open(os.path.join(arguments.lists, "final_removed.txt"), "w") as out:
     out.write("".join(f"{name} {start[name][0]}\n" for name in removed))
 with open(os.path.join(arguments.lists, "final_moved.txt"), "w") as out:
     out.write("".join(f"{name} {start[name][0]} {start[name][1]} -> {eco[name][1]}\n" for name in moved))
+with open(os.path.join(arguments.lists, "added_boxes.txt"), "w") as out:
+    out.write("".join(f"{name} {eco[name][0]} {' '.join(str(value) for value in boxes[name])}\n"
+                      for name in added if eco[name][0] not in FILLERS))
 with open(os.path.join(arguments.lists, "frozen_except.txt"), "w") as out:
     out.write("".join(f"{name}\n" for name in exceptions))
 with open(os.path.join(arguments.lists, "figures.json"), "w") as out:
@@ -82,11 +93,23 @@ with open(os.path.join(arguments.lists, "figures.json"), "w") as out:
 for key, value in figures.items():
     print(f"eco1_lists: {key:16s} {value}")
 
+EXCEPT = re.compile(r"^except\s*=\s*\[(?:\]|.*?^\])", re.S | re.M)
+
+if arguments.write:
+    with open(arguments.write) as config:
+        text = config.read()
+    block = "except = [\n" + "".join(f'    "{name}",\n' for name in exceptions) + "]"
+    if not EXCEPT.search(text):
+        sys.exit(f"eco1_lists.py: {arguments.write} has no except list to replace")
+    with open(arguments.write, "w") as config:
+        config.write(EXCEPT.sub(lambda match: block, text, count=1))
+    print(f"eco1_lists: wrote {len(exceptions)} exceptions into {arguments.write}")
+
 if arguments.check:
     with open(arguments.check) as config:
         text = config.read()
-    match = re.search(r"^except\s*=\s*\[(.*?)\]", text, re.S | re.M)
-    listed = sorted(re.findall(r'"([^"]*)"', match.group(1))) if match else None
+    match = EXCEPT.search(text)
+    listed = sorted(re.findall(r'"([^"]*)"', match.group(0))) if match else None
     if listed != exceptions:
         extra = sorted(set(listed or []) - set(exceptions))
         missing = sorted(set(exceptions) - set(listed or []))

@@ -29,6 +29,13 @@ record() {
 make --no-print-directory test-function > "$LOGS/function.log" 2>&1
 record function $?
 
+# ECO 1: the patches apply, the patched cases are the generator's, and the
+# patched RTL passes the same function checks
+make --no-print-directory eco1-cases > "$LOGS/eco1-cases.log" 2>&1
+record eco1-cases $?
+make --no-print-directory test-eco1-function > "$LOGS/eco1-function.log" 2>&1
+record eco1-function $?
+
 # Flow through placement and its checks
 make --no-print-directory place > "$LOGS/place.log" 2>&1
 record place $?
