@@ -264,6 +264,17 @@ for name, number, space, trans_space, large, small, memory in METALS:
         _output(fill, squares + small_grid.moved(corner.x, corner.y).not_interacting(_tile - rest));
     """)
     processor.execute(f"fill of {name}")
+
+    # The tiles finish in any order, so the squares are put back in a fixed
+    # order, for a GDS that repeats byte for byte.
+    fill_shapes = holder.shapes(layout.layer(number, FILL))
+    if any(not shape.is_box() for shape in fill_shapes.each()):
+        sys.exit(f"fill_gds.py: fill of {name} holds shapes other than boxes")
+    squares = sorted((shape.box.left, shape.box.bottom, shape.box.right, shape.box.top)
+                     for shape in fill_shapes.each())
+    fill_shapes.clear()
+    for square in squares:
+        fill_shapes.insert(db.Box(*square))
     top.insert(db.CellInstArray(holder.cell_index(), db.Trans()))
     print(f"fill_gds.py: {name} {holder.shapes(layout.layer(number, FILL)).size()} squares, "
           f"{time.time() - start:.0f} s")
