@@ -10,7 +10,7 @@ ECO1_RTL      := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_CONFIG   := signoff/$(DESIGN)_eco1.toml
 RELEASE_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.rst tests/cases/*/*.hex)
 ECO1_SCRIPTS  := flow/eco1_compare.py flow/eco1_edit.py flow/eco1_place.tcl flow/extract.tcl flow/eco.tcl \
-                 $(FINISH_INPUTS) $(CONSTRAINTS)
+                 $(CONSTRAINTS)
 
 .PHONY: eco1-src eco1-cases eco1-synth eco1-dry-run eco1 eco1-frozen eco1-picture
 
@@ -65,8 +65,9 @@ eco1-dry-run: eco1-synth finish
 # ECO stage
 # =============================================================================
 # Netlist patch, legalization and incremental route, slew and hold repair
-# on the extracted layout as in release 1.0's repair stage, then fillers,
-# final views and GDS as in its finish stage.
+# on the extracted layout as in release 1.0's repair stage. Then fillers,
+# final views and GDS as in its finish stage, and the lists of changes,
+# each a stage of its own.
 ECO1_LISTS := $(ECO1_BUILD)/eco1
 
 eco1: eco1-synth finish
@@ -80,9 +81,10 @@ eco1: eco1-synth finish
 	        $(OPENROAD) flow/eco1_place.tcl >> $(ECO1_BUILD)/eco1.log 2>&1 && \
 	    EXTRACT_DB=$(ECO1_BUILD)/5_route.odb EXTRACT_PREFIX=$(ECO1_BUILD)/route \
 	        BUILD=$(ECO1_BUILD) $(OPENROAD) flow/extract.tcl >> $(ECO1_BUILD)/eco1.log 2>&1 && \
-	    BUILD=$(ECO1_BUILD) $(OPENROAD) flow/eco.tcl >> $(ECO1_BUILD)/eco1.log 2>&1 && \
-	    $(call finish_commands,$(ECO1_BUILD)),\
+	    BUILD=$(ECO1_BUILD) $(OPENROAD) flow/eco.tcl >> $(ECO1_BUILD)/eco1.log 2>&1,\
 	    $(ECO1_BUILD))
+	$(call stage,eco1_finish,$(ECO1_BUILD)/5_2_eco.odb $(FINISH_INPUTS),\
+	    $(call finish_commands,$(ECO1_BUILD)),$(ECO1_BUILD))
 	$(call stage,eco1_lists,$(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb flow/eco1_lists.py,\
 	    $(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
 	        $(ECO1_LISTS) > $(ECO1_BUILD)/eco1_lists.log 2>&1,\

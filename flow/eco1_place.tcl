@@ -83,10 +83,27 @@ foreach name [split [string trim [read $file]] "\n"] {
     }
 }
 close $file
-foreach net [dict values $touched] {
+# A net made before the incremental router started is unknown to it, and
+# rejoining its pins or moving its cells does not add it (run E1 left 69 such
+# nets without guides or wires). Each net without a wire is therefore made
+# anew under its name, which the router does take.
+foreach name [dict keys $touched] {
+    set net [dict get $touched $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        continue
     }
+    if {[llength [$net getBTerms]]} {
+        error "eco1: net $name of a port has no wire"
+    }
+    set fresh [odb::dbNet_create $block "${name}_eco1_new"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    dict set touched $name $fresh
 }
 puts "eco1: [dict size $added] new cells, [dict size $touched] nets routed again"
 set routed [open $lists/nets_rerouted.txt w]
@@ -114,4 +131,16 @@ while {[check_antennas] && $round < 3} {
     incr round
 }
 check_antennas -report_file $build/reports/eco1_antenna.txt
+
+# Every signal net with a driver and a load must have a wire by now.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1 &&
+        [llength [$net getBTerms]] == 0} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} {
+    error "eco1: [llength $unrouted] nets without wires, first [lrange $unrouted 0 9]"
+}
 write_db $build/5_route.odb
