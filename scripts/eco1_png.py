@@ -9,7 +9,7 @@ import klayout.lay as lay
 
 def_path, boxes_path, png_path = sys.argv[1], sys.argv[2], sys.argv[3]
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 800
-MARGIN_UM = 40.0
+MARGIN_UM = 120.0
 
 platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
@@ -27,10 +27,12 @@ lefdef.lef_files = [
     f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef",
 ]
 lefdef.read_lef_with_def = False
+lefdef.produce_cell_outlines = True
+lefdef.cell_outline_layer = "1001/0"
 
+# Only the cell outlines are drawn, in grey, below the marks.
 view = lay.LayoutView()
-index = view.load_layout(def_path, options, True)
-view.load_layer_props(f"{platform}/sg13g2.lyp")
+index = view.load_layout(def_path, options, False)
 view.max_hier()
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
@@ -45,6 +47,13 @@ marks = {
 }
 scale = 0.001 / layout.dbu
 region = db.Box()
+view.clear_layers()
+outline = lay.LayerPropertiesNode()
+outline.source = f"1001/0@{index + 1}"
+outline.frame_color = 0xB0B0B0
+outline.fill_color = 0xF0F0F0
+outline.dither_pattern = 1
+view.insert_layer(view.end_layers(), outline)
 with open(boxes_path) as lines:
     for line in lines:
         name, master, x0, y0, x1, y1 = line.split()
@@ -56,7 +65,10 @@ with open(boxes_path) as lines:
         else:
             kind = "gate"
         top.shapes(marks[kind][0]).insert(box)
-        region += box
+        # Gates and repair cells can lie far out, beside distant loads, so
+        # the picture frames the new registers.
+        if kind == "register":
+            region += box
 
 for kind, (layer, colour) in marks.items():
     properties = lay.LayerPropertiesNode()
