@@ -228,7 +228,9 @@ for name, cell in new_netlist_cells.items():
         if name in patch["new_sequential"] and pin in ("CLK", "RESET_B"):
             special.setdefault((pin, net_name), []).append(inst)
             continue
-        inst.findITerm(pin).connect(patch_net(net_name))
+        net = patch_net(net_name)
+        inst.findITerm(pin).connect(net)
+        touch(net, "load added")
 
 # =============================================================================
 # Changed pins of start cells
@@ -382,38 +384,59 @@ def buffer_tree(root):
     return {name: net for name, (net, _) in tree_nets(root, ("sg13g2_buf",)).items()}
 
 
+def add_buffer(source, point, like):
+    counter["fanout"] = counter.get("fanout", 0) + 1
+    buffer = new_inst(FANOUT_BUFFER, f"{PREFIX}fanout_buffer_{counter['fanout']}")
+    buffer.setLocation(point[0], point[1])
+    buffer.setPlacementStatus("PLACED")
+    added.append(buffer.getName())
+    new_cells[buffer.getName()] = buffer
+    buffer.findITerm("A").connect(source)
+    net = new_net(f"{PREFIX}fanout_buffer_{counter['fanout']}_net")
+    buffer.findITerm("X").connect(net)
+    touch(source, "fanout buffer added")
+    return buffer, net
+
+
 def spread(root, loads):
     for load in loads:
         load.disconnect()
     ordered = sorted(loads, key=lambda load: (centre(load.getInst())[0] // 100000, centre(load.getInst())[1]))
     groups = [ordered[first:first + FANOUT_LIMIT] for first in range(0, len(ordered), FANOUT_LIMIT)]
-    for number, group in enumerate(groups):
+    while groups:
+        group = groups.pop(0)
         # The root keeps a slot for each group still to come.
-        later = len(groups) - number - 1
+        later = len(groups)
         point = sink_point([load.getInst() for load in group])
         tree = buffer_tree(root)
         room = [(distance(centre(driver_of(net).getInst()), point), name) for name, net in tree.items()
                 if driver_of(net) is not None and
                 fanout(net) + len(group) + (later if net.getName() == root.getName() else 0) <= FANOUT_LIMIT]
+        slots = [(distance(centre(driver_of(net).getInst()), point), name) for name, net in tree.items()
+                 if driver_of(net) is not None and fanout(net) < FANOUT_LIMIT]
         if room:
             net = tree[min(room)[1]]
+        elif slots:
+            source = tree[min(slots)[1]]
+            buffer, net = add_buffer(source, point, driver_of(source).getInst())
+            new_buffers.append(("fanout", (buffer, driver_of(source).getInst(), source), group))
         else:
-            slots = [(distance(centre(driver_of(net).getInst()), point), name) for name, net in tree.items()
-                     if driver_of(net) is not None and fanout(net) < FANOUT_LIMIT]
-            if not slots:
-                stop(f"no room below {plain(root.getName())} for {len(group)} new loads")
-            counter["fanout"] = counter.get("fanout", 0) + 1
-            buffer = new_inst(FANOUT_BUFFER, f"{PREFIX}fanout_buffer_{counter['fanout']}")
-            buffer.setLocation(point[0], point[1])
-            buffer.setPlacementStatus("PLACED")
-            added.append(buffer.getName())
-            new_cells[buffer.getName()] = buffer
-            buffer.findITerm("A").connect(tree[min(slots)[1]])
-            net = new_net(f"{PREFIX}fanout_buffer_{counter['fanout']}_net")
-            buffer.findITerm("X").connect(net)
-            new_buffers.append(("fanout", (buffer, driver_of(tree[min(slots)[1]]).getInst(), tree[min(slots)[1]]),
-                                group))
-            touch(tree[min(slots)[1]], "fanout buffer added")
+            # A full net with no buffer tree: the start load nearest to the
+            # new ones moves behind the new buffer with them, so the root
+            # keeps its count.
+            moved = min((load for load in root.getITerms() if load.isInputSignal()
+                         and load.getInst().getName() not in new_names
+                         and load.getInst().getMaster().getName() != DIODE),
+                        key=lambda load: distance(centre(load.getInst()), point))
+            moved.disconnect()
+            buffer, net = add_buffer(root, point, driver_of(root).getInst())
+            moved.connect(net)
+            rewired.append(f"{plain(moved.getInst().getName())}/{moved.getMTerm().getName()} "
+                           f"{plain(root.getName())} -> {plain(net.getName())}")
+            if len(group) >= FANOUT_LIMIT:
+                groups.insert(0, group[FANOUT_LIMIT - 1:])
+            group = group[:FANOUT_LIMIT - 1]
+            new_buffers.append(("fanout", (buffer, driver_of(root).getInst(), root), group + [moved]))
         for load in group:
             load.connect(net)
         touch(net, "fanout")

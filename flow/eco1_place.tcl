@@ -52,6 +52,82 @@ foreach name [dict keys $added] {
     }
 }
 
+# =============================================================================
+# Slew, capacitance, fanout and setup of the patched nets
+# =============================================================================
+# A copied gate can sit far from some of its loads (run E3 left a 1x gate
+# on a net of 900 um at 2.64 ns of slew). repair_design buffers the patched
+# nets only: every other net and every start cell is held, and the new
+# buffers are legalized as the new cells were.
+set patched [dict create]
+set file [open $lists/nets_touched_db.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+    dict set patched $name 1
+}
+close $file
+foreach name [dict keys $added] {
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set patched [[$iterm getNet] getName] 1
+        }
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $patched [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+set held_cells {}
+set held_names [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+        dict set held_names [$inst getName] 1
+    }
+}
+set before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# The copied gates are single-drive cells spread between inputs and loads up
+# to 1 mm apart (run E4 missed setup by 0.189 ns on count_malformed at
+# slow), so the patched paths get setup repair as well, with margin for the
+# routed parasitics.
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+repair_timing -setup -setup_margin 0.3
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+puts "eco1: repair_design and repair_timing added [expr {[llength [$block getInsts]] - $before}] cells on the patched nets"
+
+foreach inst [$block getInsts] {
+    if {![dict exists $held_names [$inst getName]] && ![dict exists $added [$inst getName]]} {
+        dict set added [$inst getName] 1
+    }
+}
+set locked {}
+foreach inst $held_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+set file [open $lists/cells_added_placed.txt w]
+puts $file [join [lsort [dict keys $added]] "\n"]
+close $file
+
 # The dry run stops here, with the fillers put back as the finish stage
 # puts them, so that the change can be counted before any routing.
 if {[info exists ::env(ECO1_DRY_RUN)] && $::env(ECO1_DRY_RUN)} {
