@@ -924,3 +924,40 @@ the TopMetal2 bond pads, at each bond pad's centre, and the supply pins on
 TopMetal2. Signals route on Metal1 to Metal5 only, and the sign-off command
 checks every signal pin against that layer, so the pins carry the
 signal's last routed layer. Bonding is to the TopMetal2 bond pad.
+
+10 Release 1.1
+==============
+
+Release 1.1 is ECO 1, a 16-bit hold-off, made on the routed layout of
+release 1.0 as a scripted change (runs/eco1.rst). Its specification is the
+specification of ECO 1, which gives the changed registers and sections. The
+pins, pads, package, supplies, clocks, board budgets and outline stay as in
+sections 2 to 6. The items that change for the integrator are listed below.
+
+.. list-table:: Changes of release 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Register 0x1B
+     - HOLDOFF, 8 bits
+     - HOLDOFF0, bits 7:0 of HOLDOFF
+   * - Register 0x20
+     - Malformed write, counted in MALFORMED
+     - HOLDOFF1, bits 15:8 of HOLDOFF, reset 0x00
+   * - Register writes counted as malformed
+     - 0x20 and above
+     - 0x21 and above
+   * - Longest hold-off
+     - 255 steps (64 ms)
+     - 65,535 steps (16.4 s)
+   * - Scan chain 7
+     - 1,023 flops
+     - 1,047 flops (the 24 new registers)
+   * - Views
+     - build/msap_chip/views
+     - build/msap_chip_eco1/views, written by ``make release-eco1``
+
+A board that never writes 0x20 sees release 1.1 behave as release 1.0,
+because HOLDOFF1 then keeps its reset value of 0.

@@ -12,7 +12,7 @@ RELEASE_FILES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/
 ECO1_SCRIPTS  := flow/eco1_compare.py flow/eco1_edit.py flow/eco1_place.tcl flow/extract.tcl flow/eco.tcl \
                  $(CONSTRAINTS)
 
-.PHONY: eco1-src eco1-cases eco1-synth eco1-dry-run eco1 eco1-frozen eco1-picture
+.PHONY: eco1-src eco1-cases eco1-synth eco1-dry-run eco1 eco1-frozen eco1-frozen-write eco1-floorplan eco1-picture
 
 # =============================================================================
 # Patched copy of the sources
@@ -113,6 +113,10 @@ eco1-frozen: eco1
 eco1-frozen-write: eco1
 	$(OPENROAD_PY_QUIET) flow/eco1_lists.py $(RELEASE_BUILD)/final.odb $(ECO1_BUILD)/final.odb \
 	    $(ECO1_LISTS) --write $(ECO1_CONFIG)
+
+# The floorplan and scan check of the flow, on the ECO's final database
+eco1-floorplan: eco1
+	$(OPENROAD_PY) scripts/check_floorplan.py $(ECO1_BUILD)/final.odb
 
 eco1-picture: eco1
 	$(KLAYOUT_PYTHON) scripts/layout_png.py $(ECO1_BUILD)/final.def runs/layout_eco1.png 640

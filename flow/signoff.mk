@@ -20,7 +20,7 @@ OPENROAD_PY_QUIET  := openroad -python -no_init -no_splash -threads $(FLOW_THREA
 # every own step on its own layout, and fails if either fails.
 ECO1_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml SIGNOFF_OUT=build/signoff/$(DESIGN)_eco1 \
               CHECK_BUILD=build/$(DESIGN)_eco1 CHECK_STAGE=eco1 CHECK_DESIGN=build/$(DESIGN)_eco1/src/design.json \
-              SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco1-frozen"
+              SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco1-frozen eco1-floorplan"
 
 signoff:
 	@set +e; \

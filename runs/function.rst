@@ -415,3 +415,48 @@ was proved equivalent again, so the own bench alone catches 27 of 30 and 17
 of 20, as in the release run S8, whose bench did not yet hold the tracker
 run. The survivors are 16, 94, 100 and 105 of section 9, and 9 and 12,
 which only the extra bench catches.
+
+11 Run F8: ECO 1
+================
+
+F8 is ``make test-eco1-function``, that is ``signoff run
+signoff/msap_chip_eco1.toml --only lock,design,bench,coverage,mutants -j 4``
+on the patched copy of ECO 1 (commit a1bc535), the run that CI makes. The
+patched bench adds the hold-off cases to the tracker run and the address
+cases to the malformed run, so it keeps twelve runs.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 32 s
+   PASS  bench        16 of 16 items passed, 46 s
+   PASS  mutants      2 of 2 items passed, 281 s
+         all:     28 of 30 caught (1 others proved equivalent)
+         control: 17 of 20 caught (1 others proved equivalent)
+         note: all: 86.7% by the design's own bench alone
+         note: control: 85.0% by the design's own bench alone
+
+Lines and branches are 734 of 734 and 267 of 267. The draw over the
+patched RTL renumbers the mutants. The survivors are those of release 1.0:
+16 and 100 as before, 93 (release 94), 104 (release 105) and 18, which was
+left undecided here. Three mutants fell in the changed logic, and the bench
+caught each: 21 (the 0x20 write never taken) and 106 (address_valid
+inverted) in the malformed run, and 95 (the 0x1B match stuck at 1) in the
+stack run.
+
+The bench, run on release 1.0's RTL with the patched cases, fails the
+malformed run (MALFORMED counts the 0x20 write), the tracker run (an event
+at step 27 where the 16-bit hold-off holds it to step 283) and the long
+hold-off case below, and passes the other ten.
+
+One case is outside the sign-off bench. HOLDOFF 65,535 needs 65,536 steps
+to show an event just outside the hold-off, 7.1 million CLK_BRD cycles and
+96 s of simulation, over the bench's 40 s for all runs together, and the
+bench has no thirteenth run. The case tests/cases/holdoff_long is in the
+patched cases, and it passed once on the patched RTL when run by hand with
+the sign-off's bench build. It is not in any make target, so no later run
+repeats it. Faults planted in a copy of the reference model showed that
+only this case catches HOLDOFF bits 10 to 15 stuck at 0, a 16-bit compare
+of the step distance and a sign-extended HOLDOFF, which stay open for the
+sign-off bench.

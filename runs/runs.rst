@@ -294,6 +294,56 @@ run.
      - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release, run in S7
      - 0.839
      - 37,646
+   * - D1
+     - Dry run of ECO 1: register comparison, patch, legalization and fillers, no routing
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not recorded
+     - 319 added, 156 removed
+   * - E1
+     - ECO 1 routed to GDS; 69 new nets left without wires, parasitics check failed
+     - +0.610 (flow)
+     - 0
+     - Not recorded
+     - +0.034 fast (flow, after 3 hold buffers)
+     - 0
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - E3
+     - ECO 1 routed to GDS, every net routed; electrical check failed (slew on 4 pins, fanout on 9)
+     - +0.655
+     - 0
+     - +3.248
+     - +0.084 slow, +0.033 fast
+     - 0
+     - Not run
+     - 0.842
+     - Not recorded
+   * - E4
+     - ECO 1 routed to GDS; flow's report after repair missed setup on count_malformed
+     - -0.189 (flow)
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - 0
+     - Not run
+     - Not recorded
+     - Not recorded
+   * - E5
+     - ECO 1 routed to GDS; S10 (every check but drc and lvs) and lvs PASS, own scripts PASS; drc not run
+     - +0.655
+     - 0
+     - +3.248
+     - +0.084 slow, +0.033 fast
+     - 0
+     - Not run
+     - 0.842
+     - 37,832
 
 2 Records
 =========
@@ -305,4 +355,5 @@ G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
 pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
 second pass (R4 to S5) in second_pass.rst, the third (R7 to S7) in
 third_pass.rst, and the release run S8 with its worst paths and the
-read-back of the views in release.rst.
+read-back of the views in release.rst. ECO 1 (D1, E1 to E5 and the sign-off
+runs on E5) is in eco1.rst, and its function run F8 in function.rst.

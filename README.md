@@ -8,11 +8,56 @@ the node's own travel times, and reports the largest stack of a step as an
 event. The chip is implemented flat as `msap_chip`: six stacking lanes, ten
 SRAMs, a ring of 63 pads and about 37,000 standard cells once routed.
 
-![Routed msap_chip, run S8](runs/layout.png)
+![Routed msap_chip, release 1.0, run S8](runs/layout.png)
 
-## Status
+ECO 1 on the same layout (run E5) is drawn in runs/layout_eco1.png, and
+its new cells in runs/layout_eco1_cells.png (registers red, buffers blue,
+gates orange).
 
-Release 1.0. The chip is routed, sealed and filled, and signed off flat.
+## Releases
+
+The table below gives each release, the run that signed it off and what
+stays open.
+
+| Release | Content | State | Runs | Commit |
+|---|---|---|---|---|
+| 1.0 | The routed, sealed and filled chip | Signed off: SIGNOFF PASS with the release bars, every own script PASS | S8 | 81b0445 (built), 9142b8e (released) |
+| 1.1 | ECO 1, the 16-bit hold-off, as a scripted change on release 1.0's routed database | Not signed off: drc and the release run have not run on its layout | E5, S10, F8 | b622930 (built), this commit (records) |
+
+Release 1.0 stays buildable as it was: its sources and flow stages are
+unchanged, `make release` still builds it, and a rebuild of its finish
+stage gave S8's final database, DEF and netlist byte for byte. Its GDS is
+now written without time stamps and with the fill in a fixed order, so
+that a rebuild gives the same checksum: 298,569,848 bytes, SHA-256
+8b157becb1f184a9991e34b64e1f1f70e15cca74a3c7ae212e02be41192d2f5b, the same
+in two rebuilds, and KLayout's LayoutDiff finds it identical to S8's GDS.
+S8's recorded checksum (40efe4ad...) held S8's write time in its header.
+
+Release 1.1 is ECO 1 (the specification of ECO 1, doc/eco1_spec.rst). The
+patches in eco/ change the RTL, model and cases of a copy under build/,
+and `make eco1` patches release 1.0's final database: 24 new registers
+with their own clock leaf, reset and scan enable buffers, 156 gates removed
+and 330 cells added (fillers and diodes apart), and no start cell moved
+(runs/eco1.rst). The ECO has its own sign-off configuration,
+signoff/msap_chip_eco1.toml, with the same locked limits, a frozen start
+at release 1.0's final database and goals on the change.
+
+The checks of release 1.1 so far are all on the routed ECO layout of run
+E5:
+
+- S10 ran every check of the command but drc and lvs in one run: 28
+  passed, among them equiv (the layout's netlist against the synthesis of
+  the patched RTL), gatesim, frozen, electrical, slack at every corner, ir
+  and the goals. LVS ran in a run of its own beside it and passed (24 of 24 items).
+- Every own script of `make signoff` passed on E5 with the ECO's settings.
+- F8 and CI run the function checks of the patched RTL (bench, coverage,
+  mutants), which pass.
+- Not run on E5: drc, the release run (`make release-eco1`), and a `make
+  signoff` of both releases from a clean checkout. These are the next
+  work, and release 1.1 is not signed off until one such run passes.
+
+### Release 1.0, run S8
+
 Run S8 was one `make signoff SIGNOFF_FLAGS=--release` (8 threads) on a
 clean checkout of commit 81b0445, with build/ empty. It rebuilt the chip from
 synthesis to the sealed, filled GDS, ran `signoff run
@@ -20,8 +65,7 @@ signoff/msap_chip.toml --release` (`SIGNOFF PASS`), then every own script
 of `make signoff` (all PASS). `make views` on the same build, at the
 release commit, found every stage's inputs unchanged and wrote the hand-off
 views. These are the two steps of `make release`. `make signoff` took
-2 h 45 min in all. The record is runs/release.rst, and every figure below
-is S8's.
+2 h 45 min in all. The record is runs/release.rst.
 
 - The layout of S8 equals R7 byte for byte through the final database and
   netlist, and its sign-off figures equal S7's (runs/signoff.csv).
@@ -47,23 +91,26 @@ and the SRAMs together. Earlier passes are recorded in runs/first_pass.rst
 (P6 to S2), runs/second_pass.rst (R4 to S5) and runs/third_pass.rst (R7 to
 S7). The command's recorded figures are in runs/signoff.csv.
 
-| Target (implementation specification) | Limit | Measured | Run |
+The targets are listed below against release 1.0 (S8) and release 1.1
+(E5, checked by S10 and the own scripts).
+
+| Target (implementation specification) | Limit | Release 1.0, S8 | Release 1.1, E5 |
 |---|---|---|---|
-| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | S8 |
-| Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | S8 |
-| Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | S8 |
-| Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met; smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | S8, board pad report of the views |
-| Board outputs valid within 12 ns into 10 pF | 12.0 ns | 8.860 ns at slow (out_overrun), held 2.7 ns or more | S8, board pad report of the views |
-| Insertion delay, clock pad to every flop and SRAM clock pin | 3.5 ns | 2.911 ns at slow, 1.833 ns typical, 1.250 ns fast | S8, clock report |
-| Spread of arrivals over all sinks of both clocks | 0.7 ns | 0.601 ns slow, 0.377 ns typical, 0.278 ns fast | S8, clock report |
-| Starting utilization | 53% | 52.4% placed, 53.9% routed (cells and SRAMs over the core) | P6, S8 |
-| Die area, fixed at RTL freeze | 11,290,000 um2 | 11,289,600 um2 (3,360 x 3,360 um) | S8 |
-| Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | S8 |
-| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, 0 places | S8, TopMetal2 check |
-| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | S8, S7 |
-| LVS, routing, antennas | 0 | Clean | S8 |
-| Sweep within one step | 22,000 CLK cycles | 8,292 | S8, bench workload |
-| Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | P6, S8 |
+| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.489) |
+| Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | +3.248 ns at slow, TNS 0 |
+| Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | +0.084 ns slow, +0.033 ns fast |
+| Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met; smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | The same |
+| Board outputs valid within 12 ns into 10 pF | 12.0 ns | 8.860 ns at slow (out_overrun), held 2.7 ns or more | The same |
+| Insertion delay, clock pad to every flop and SRAM clock pin | 3.5 ns | 2.911 ns at slow, 1.833 ns typical, 1.250 ns fast | 2.989 ns at slow, 1.888 ns typical, 1.253 ns fast |
+| Spread of arrivals over all sinks of both clocks | 0.7 ns | 0.601 ns slow, 0.377 ns typical, 0.278 ns fast | 0.679 ns slow, 0.431 ns typical, 0.281 ns fast |
+| Starting utilization | 53% | 52.4% placed, 53.9% routed (cells and SRAMs over the core) | 54.0% routed |
+| Die area, fixed at RTL freeze | 11,290,000 um2 | 11,289,600 um2 (3,360 x 3,360 um) | The same |
+| Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | VDD 0.154%, VSS 0.130%, at 13.09 mW |
+| TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, 0 places | Met, 0 places |
+| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | Not run |
+| LVS, routing, antennas | 0 | Clean | Clean (LVS in a run of its own) |
+| Sweep within one step | 22,000 CLK cycles | 8,292 | 8,292 |
+| Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | 37,832 at sign-off |
 
 ## Release 1.0
 
@@ -72,7 +119,7 @@ all written by `make release` from a clean checkout.
 
 | Item | Where |
 |---|---|
-| Sealed, filled GDS, 298,569,848 bytes, SHA-256 40efe4ad...d5b5db04 | build/msap_chip/views/msap_chip.gds, with msap_chip_gds.txt |
+| Sealed, filled GDS, 298,569,848 bytes, SHA-256 8b157bec...192d2f5b as rebuilt without time stamps (S8 wrote 40efe4ad...d5b5db04 with its write time; LayoutDiff finds the two identical) | build/msap_chip/views/msap_chip.gds, with msap_chip_gds.txt |
 | Pad list by side, order and lead | msap_chip_pads.txt in the views, and the Integration Notes, section 2 |
 | Board pad report, func and shift at slow and fast | msap_chip_board_pads.txt in the views, excerpted in runs/release.rst |
 | Abstract LEF, gate netlist, SPEF of three corners, SDC of two modes, Liberty of six mode and corner pairs | build/msap_chip/views |
@@ -95,6 +142,13 @@ the bench, gatesim included in F7, runs/function.rst) and the read-back of the v
   Act.c on the rails' Activ.
 - Simultaneous switching of the outputs, ESD, package parasitics and
   operation above 125 C were not analysed (Integration Notes, section 8).
+- Release 1.1: drc, the release run and a clean-checkout `make signoff` of
+  both releases have not run on ECO 1's layout (E5). Its clock spread at
+  slow is 0.679 ns of 0.7, because its third clock leaf hangs on a delay
+  cell's output. The long hold-off case (HOLDOFF 65,535) is outside the
+  sign-off bench and outside make. On the patched RTL the own bench catches
+  26 of 30 mutants, exactly the release bar (runs/eco1.rst, section 10,
+  and runs/function.rst, section 11).
 
 ## RTL freeze
 
@@ -116,6 +170,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of the chip, one module per file |
+| eco/ | Patches of ECO 1 on the RTL, model, generated cases and bench paths, applied to a copy under build/ |
 | model/ | Reference model and the generator of the bench's cases |
 | tb/, tests/ | Chip testbench, its cases, the four-state reset check and the scan shift bench |
 | constraints/ | SDC of the functional and the scan shift mode |
@@ -134,15 +189,21 @@ Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
 
 | Command | Result |
 |---|---|
-| `make test` | The CI checks: bench, coverage and mutants, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
+| `make test` | The CI checks: bench, coverage and mutants of release 1.0 and of ECO 1's patched RTL, the check of ECO 1's cases, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
 | `make place` | Synthesis, floorplan, scan replacement, power grid with the pad straps, placement and scan stitching |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees with post-tree repair, routing with antenna repair, slew and hold ECO on the routed layout, filler cells, seal ring, density fill and GDS |
 | `make views` | Hand-off views of the finished chip in build/msap_chip/views: GDS with its size and checksum, abstract LEF, gate netlist, SPEF at each corner, the SDC of each mode, a Liberty timing model of each mode at each corner, the pad list and the board pad report |
-| `make signoff` | Everything above, then `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset |
+| `make signoff` | Everything above and ECO 1, then for each release `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset, and for ECO 1 the frozen exceptions |
 | `make release` | `make signoff` with the release bars (nothing open, only the design's own bench for mutants), then `make views` |
 | `make clock-report-fault`, `board-pads-fault`, `tm2-spacing-fault`, `scan-shift-fault`, `power-sources-fault`, `utilization-fault` | Each own script on a bad input, which must fail |
 | `make cases` | Regenerates tests/cases from the reference model |
 | `make layout-picture` | Redraws runs/layout.png from the final DEF |
+| `make eco1-src`, `eco1-cases`, `eco1-synth` | The patched copy of ECO 1 in build/msap_chip_eco1/src, the check that its cases are the patched generator's, and its synthesis with release 1.0's script |
+| `make eco1-dry-run` | The register comparison, netlist patch and legalization of ECO 1 without routing, with the counts that set its goals |
+| `make eco1` | ECO 1 on release 1.0's final database, to the sealed, filled GDS in build/msap_chip_eco1, with the lists of added, removed and moved cells |
+| `make test-eco1-function` | Bench, coverage and mutants of the patched RTL, as CI runs them |
+| `make eco1-frozen`, `eco1-frozen-write`, `eco1-picture` | Checks or writes the frozen exceptions of the ECO's configuration, and draws its pictures |
+| `make signoff-release`, `signoff-eco1`, `release-eco1` | Sign-off of one release; `make signoff` runs both. `release-eco1` is release 1.1's release run with its views in build/msap_chip_eco1/views |
 
 The test command is `make test`.
 
