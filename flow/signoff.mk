@@ -11,7 +11,7 @@ BOARD_CORNERS      := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 BOARD_MODES        := func shift
 OPENROAD_PY_QUIET  := openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: signoff signoff-release signoff-eco1 signoff-level release release-eco1 power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
+.PHONY: signoff signoff-release signoff-eco1 signoff-level release release-eco1 views-eco1 power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
 
 # =============================================================================
 # Sign-off
@@ -22,10 +22,25 @@ ECO1_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml SIGNOFF_OUT=build/signo
               CHECK_BUILD=build/$(DESIGN)_eco1 CHECK_STAGE=eco1 CHECK_DESIGN=build/$(DESIGN)_eco1/src/design.json \
               SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco1-frozen eco1-floorplan"
 
-signoff:
+# Once release 1.0's layout exists, the two levels run side by side, each
+# with its output in a log of its own, since the ECO starts from that layout.
+SIGNOFF_LOGS := build/signoff
+
+signoff: finish
+	@mkdir -p $(SIGNOFF_LOGS)
 	@set +e; \
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release; first=$$?; \
-	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1; second=$$?; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release > $(SIGNOFF_LOGS)/make_signoff_release.log 2>&1 & \
+	release_job=$$!; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1 > $(SIGNOFF_LOGS)/make_signoff_eco1.log 2>&1 & \
+	eco1_job=$$!; \
+	wait $$release_job; first=$$?; \
+	wait $$eco1_job; second=$$?; \
+	for level in release eco1; do \
+	    echo; \
+	    sed -n '/^make signoff of /,$$p' $(SIGNOFF_LOGS)/make_signoff_$$level.log | grep . || \
+	        tail -20 $(SIGNOFF_LOGS)/make_signoff_$$level.log; \
+	done; \
+	echo; \
 	echo "make signoff: release 1.0 $$([ $$first -eq 0 ] && echo PASS || echo FAIL)," \
 	    "ECO 1 $$([ $$second -eq 0 ] && echo PASS || echo FAIL)"; \
 	[ $$first -eq 0 ] && [ $$second -eq 0 ]
@@ -73,6 +88,9 @@ release:
 
 release-eco1:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1 SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views-eco1
+
+views-eco1:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views $(ECO1_LEVEL)
 
 # =============================================================================
