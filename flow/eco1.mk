@@ -100,6 +100,27 @@ test-eco1-function: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/eco1_function
 
+# holdoff_long holds HOLDOFF at 65,535 for 65,538 sample packets, too long for
+# the sign-off bench's time. It runs on the patched RTL, and must fail on
+# release 1.0's RTL.
+.PHONY: test-eco1-long test-eco1-long-fault
+
+test-eco1-long: eco1-src
+	python3 tests/long/run_long.py --design $(ECO1_SRC)/design.json --test holdoff_long \
+	    --work $(ECO1_BUILD)/long
+
+test-eco1-long-fault: eco1-src
+	@set +e; \
+	python3 tests/long/run_long.py --design $(ECO1_SRC)/design.json --rtl-design design.json \
+	    --test holdoff_long --work $(ECO1_BUILD)/long_fault > $(ECO1_BUILD)/long_fault.txt 2>&1; \
+	status=$$?; \
+	cat $(ECO1_BUILD)/long_fault.txt; \
+	if [ $$status -eq 1 ] && grep -q "^run_long FAIL: holdoff_long: BENCH FAIL" $(ECO1_BUILD)/long_fault.txt; then \
+	    echo "test-eco1-long-fault: release 1.0's RTL was caught"; \
+	else \
+	    echo "test-eco1-long-fault: release 1.0's RTL was not caught (exit $$status)"; exit 1; \
+	fi
+
 # =============================================================================
 # Frozen exceptions and pictures
 # =============================================================================

@@ -36,9 +36,17 @@ record eco1-cases $?
 make --no-print-directory test-eco1-function > "$LOGS/eco1-function.log" 2>&1
 record eco1-function $?
 
+# The long hold-off run of ECO 1 is one simulation thread, so it runs beside
+# the placement
+( make --no-print-directory test-eco1-long && make --no-print-directory test-eco1-long-fault ) \
+    > "$LOGS/eco1-long.log" 2>&1 &
+long_job=$!
+
 # Flow through placement and its checks
 make --no-print-directory place > "$LOGS/place.log" 2>&1
 record place $?
+wait $long_job
+record eco1-long $?
 make --no-print-directory check-floorplan > "$LOGS/check-floorplan.log" 2>&1
 record check-floorplan $?
 make --no-print-directory check-floorplan-fault > "$LOGS/check-floorplan-fault.log" 2>&1
