@@ -103,28 +103,28 @@ and the plan was fixed for each, as listed below.
      - Serious
      - The decode compares all eight address bits.
      - Bench run test=malformed of the patched bench (a write to 0x20 accepted and not counted, then a step whose event changes if WEIGHT0 or WEIGHT1 were written; writes to 0x21, 0x3F, 0x80 and 0xFF counted), which fails on release 1.0's RTL
-     - Closed. The patched bench passes on the patched RTL in F8 and S10, and its malformed run fails on release 1.0's RTL
+     - Closed. The patched bench passes on the patched RTL in F8, S10 and S11, and its malformed run fails on release 1.0's RTL
    * - E-2
      - Clock leaves are built with at most eight sinks, and eight is the limit. Eight more flops on the nearest leaf give it up to 16. The reset and scan enable nets are in the same state.
      - Serious
      - Each group of up to eight new registers gets a new leaf buffer like its siblings', on a branch net with a free slot, and the tree is not rebuilt. The same holds for the reset and scan enable nets. The ECO stage writes the fanout of every net that it touched.
      - Sign-off's electrical items and the clock report on the ECO layout, and the stage's fanout list
-     - Closed on E5. S10's electrical items pass at every corner, no patched net is over a fanout of 8, and the new leaves arrive within 7 ps of their siblings. The clock spread at slow rose to 0.679 ns of 0.7, open in runs/eco1.rst
+     - Closed on E5. S10's electrical items pass at every corner, no patched net is over a fanout of 8, and the new leaves arrive within 7 ps of their siblings. S11 repeated these on the rebuilt layout. The clock spread at slow rose to 0.679 ns of 0.7, open in runs/eco1.rst
    * - E-3
      - The hold-off comparison's cone holds the 32-bit subtraction of the step numbers, so copying whole cones removes released gates, and fillers move where cells are added. The frozen placement check counts a removed cell.
      - Serious
      - The ECO stage writes the lists of added and removed cells, fillers included, and the configuration lists them as exceptions with a reason. Start nets are reused wherever the new logic has an equal net, proved by SAT.
      - Frozen check and goal on cells removed in the ECO's sign-off
-     - Closed on E5. S10's frozen check passes with 183 exceptions (156 removed start cells, 24 registers, 3 clock leaves), and its goal on cells removed gives 156 of 1,300
+     - Closed on E5. S10's frozen check passes with 183 exceptions (156 removed start cells, 24 registers, 3 clock leaves), and its goal on cells removed gives 156 of 1,300, as in S11
    * - E-4
      - Release synthesis maps plain flops and the scan stage swaps them later, so flops copied from the synthesized netlist have no scan pins, and stitching finds none.
      - Serious
      - The ECO stage makes the new registers as scan flops, as the scan stage makes every register, and stitches each group into the chain that passes nearest.
      - Scan shift simulation through all eight chains of the ECO netlist, and the floorplan and scan check on the ECO layout
-     - Closed on E5. Scan shift passes through all eight chains of E5's netlist, chain 7 now 1,047 long, and the floorplan and scan check passes
+     - Closed on E5. Scan shift passes through all eight chains of E5's netlist, chain 7 now 1,047 long, and the floorplan and scan check passes, in S11 too
    * - E-5
      - MALFORMED's next-state logic changes too, and the subtraction's cone makes the change a few hundred cells, not about 70, so goals set from the first estimate fail.
      - Minor
      - MALFORMED is named in the change, and the goals come from a dry run of the cone comparison.
      - Goals check of the ECO's sign-off
-     - Closed on E5. The goals, set from dry run D1 before the first routed run, pass in S10
+     - Closed on E5. The goals, set from dry run D1 before the first routed run, pass in S10 and S11

@@ -957,7 +957,10 @@ sections 2 to 6. The items that change for the integrator are listed below.
      - 1,047 flops (the 24 new registers)
    * - Views
      - build/msap_chip/views
-     - build/msap_chip_eco1/views, written by ``make release-eco1``
+     - build/msap_chip_eco1/views, written by ``make release-eco1``, or by ``make views-eco1`` after ``make signoff``
+   * - GDS, size and SHA-256
+     - 298,569,848 bytes, 8b157becb1f184a9991e34b64e1f1f70e15cca74a3c7ae212e02be41192d2f5b
+     - 298,667,930 bytes, 4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca
 
 A board that never writes 0x20 sees release 1.1 behave as release 1.0,
 because HOLDOFF1 then keeps its reset value of 0.

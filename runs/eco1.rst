@@ -262,8 +262,8 @@ the 5% balance. The lockup latch of chain 4 is unchanged.
 7 Checks of E5: S10 and Own Scripts
 ===================================
 
-The release run of ECO 1 (``make release-eco1``) needs a run of two hours
-and more, and it was not started in the time left. S10 instead ran every
+The release run of ECO 1 needs two hours and more, and it was not started
+in the time left after E5 (S11 made it later, section 10). S10 instead ran every
 check of the command but drc and lvs in one run, with ``--record``, at
 commit b622930, and lvs in a run of its own beside it:
 
@@ -330,7 +330,7 @@ Every target of the specification is listed below, for S8 and for E5.
    * - Target
      - Limit
      - Release 1.0 (S8)
-     - ECO 1 (E5, S10)
+     - ECO 1 (E5, S10, S11)
    * - Setup, func, slow / typical / fast
      - 0 ns
      - +0.656 / +3.981 / +4.489
@@ -390,7 +390,7 @@ Every target of the specification is listed below, for S8 and for E5.
    * - DRC
      - 0
      - 0 counted
-     - Not run
+     - 0 counted (S11)
    * - Sweep within one step
      - 22,000 cycles
      - 8,292
@@ -412,17 +412,143 @@ another folder, and KLayout's LayoutDiff finds it identical to S8's GDS.
 The final database, DEF and netlist of that rebuild equal R7's and S8's
 byte for byte. E5's GDS is 298,667,930 bytes, SHA-256
 4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca (views of
-E5). No clean-checkout rebuild has yet repeated either checksum.
+E5). Run S11 (section 10) rebuilt both from a clean checkout and gave
+both checksums again.
 
-10 Open
+10 Run S11: make signoff of Both Releases
+=========================================
+
+S11 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit a2174f7, with build/ empty, followed by ``make views`` and ``make
+views-eco1`` on the same build. It rebuilt release 1.0 from synthesis to
+the sealed, filled GDS, then ran the two levels side by side: the sign-off
+of release 1.0 with its own scripts, and ECO 1 on release 1.0's final
+database followed by its sign-off and own scripts. Both sign-off runs used
+the release bars. The stage times are listed below.
+
+.. list-table:: Times of S11
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Release 1.0, synthesis to finish (route 36 min)
+     - 57 min
+   * - Release 1.0, ``signoff run --release`` and own scripts
+     - 109 min (drc 105 min, lvs 60 min, mutants 69 min, side by side)
+   * - ECO 1, patch, synthesis, ECO stage, finish and lists
+     - 35 min, beside release 1.0's sign-off
+   * - ECO 1, ``signoff run --release`` and own scripts
+     - 98 min (drc 93 min, lvs 53 min, mutants 77 min)
+   * - ``make signoff`` in all
+     - 190 min (11,403 s)
+
+Both levels passed:
+
+.. code-block:: text
+
+   make signoff of signoff/msap_chip.toml
+   signoff run    PASS  SIGNOFF PASS msap_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults, exit 0
+   power-sources  PASS  ...
+   test-xcheck    PASS  exit 0, build/msap_chip/signoff/test-xcheck.log
+   make signoff: PASS
+
+   make signoff of signoff/msap_chip_eco1.toml
+   signoff run    PASS  SIGNOFF PASS msap_chip_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults, exit 0
+   power-sources  PASS  exit 0, build/msap_chip_eco1/signoff/power-sources.log
+   board-pads     PASS  exit 0, build/msap_chip_eco1/signoff/board-pads.log
+   utilization    PASS  exit 0, build/msap_chip_eco1/signoff/utilization.log
+   clock-report   PASS  exit 0, build/msap_chip_eco1/signoff/clock-report.log
+   tm2-spacing    PASS  exit 0, build/msap_chip_eco1/signoff/tm2-spacing.log
+   scan-shift     PASS  exit 0, build/msap_chip_eco1/signoff/scan-shift.log
+   test-xcheck    PASS  exit 0, build/msap_chip_eco1/signoff/test-xcheck.log
+   eco1-frozen    PASS  exit 0, build/msap_chip_eco1/signoff/eco1-frozen.log
+   eco1-floorplan PASS  exit 0, build/msap_chip_eco1/signoff/eco1-floorplan.log
+   make signoff: PASS
+
+   make signoff: release 1.0 PASS, ECO 1 PASS
+
+The rebuilt layouts equal the earlier ones. Release 1.0's final database
+and netlist equal R7's and S8's byte for byte, and its GDS has the checksum
+of section 9 (8b157bec...). ECO 1's synthesized netlist, final database,
+DEF and netlist equal E5's byte for byte, and its GDS is E5's (4152f252...).
+Every sign-off figure of both levels therefore equals S8's and S10's, with
+the exceptions below, which come from the release bars and the runs of the
+mutant check.
+
+The ECO's release run adds three items to S10: drc, lvs and record.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5570 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell
+               (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+   PASS  lvs          24 of 24 items passed, 3171 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+
+drc counts 0 markers with the main deck and the density rules, the same 987
+Pad.fR markers of the kit's bond pads being noted and not counted as in S8.
+The kit's extra rules were not run on ECO 1's layout, and no run has made
+them on it (S7 ran them on release 1.0's layout). The record check compares
+the figures with S10's rows in runs/signoff.csv and passes.
+
+At the release bars only the design's own bench counts for the mutants and
+for coverage. The own bench caught 26 of 30 mutants over all modules, exactly
+the bar of 26, and 17 of 20 in control logic against a bar of 14. The survivors
+are 9, 12, 16 and 18 (all) and 93, 100 and 104 (control), those of release
+1.0 renumbered by the draw over the patched RTL. Mutant 18 was left
+undecided by its proof again. Coverage by the own bench is 100% of lines
+and 266 of 267 branches, the missed branch being the test-mode bypass of
+the reset synchronizer (rtl/reset_sync.sv line 27), as in release 1.0. S10,
+without the release bars, counted the extra bench too and gave 100%.
+
+The own scripts gave the same reports as on E5: clock insertion 2.989 ns
+and spread 0.679 ns at slow, chains of 1,024, six of 1,023 and 1,047, every
+board pad within budget at slow and fast in both modes, 0 TopMetal2
+places, and the 183 frozen exceptions equal to the stage's lists.
+
+11 Views of Release 1.1
+=======================
+
+``make views-eco1`` on S11's build wrote release 1.1's views into
+build/msap_chip_eco1/views, in the same set as release 1.0's: the sealed,
+filled GDS with its size and checksum, the pad list, the board pad report
+at slow and fast in both modes, the abstract LEF, the gate netlist, the
+SPEF of three corners, the SDC of both modes and a Liberty model of each
+mode and corner.
+
+The GDS is 298,667,930 bytes with SHA-256
+4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca, and the
+pad list equals release 1.0's. The board pad report read from the views'
+own SPEF passes at slow and fast in both modes, and its figures lie within
+6 ps of release 1.0's. The lines below are from the functional mode at slow.
+
+.. code-block:: text
+
+   board pads, mode func, corner slow (slow_1p08V_125C), final.odb
+   in_valid     hold   CLK_BRD>CLK_BRD     1.509    2.000    0.491  PASS
+   out_valid    valid  CLK_BRD>CLK_BRD     8.455   12.000    3.545  PASS
+   out_valid    held   CLK_BRD>CLK_BRD     7.008    0.000    7.008  PASS
+   out_overrun  valid  CLK_BRD>CLK_BRD     8.860   12.000    3.140  PASS
+   board pads func slow: PASS
+
+The views were written by ``make views-eco1``, the second step of ``make
+release-eco1``, after the sign-off with the release bars had run in ``make
+signoff``. ``make release-eco1`` itself, which repeats that sign-off, was
+not run.
+
+12 Open
 =======
 
-- drc has not run on E5, and neither has the release run of ECO 1 (``make
-  release-eco1``) nor a ``make signoff`` of both releases from a clean
-  checkout. Release 1.1 is not signed off until one such run passes.
-- The clock spread at slow is 0.679 ns of 0.7 (section 6).
-- The long hold-off case (HOLDOFF 65,535) is outside the sign-off bench and
-  outside make (runs/function.rst, section 11).
+- The clock spread at slow is 0.679 ns of 0.7 (section 6). The third new
+  clock leaf hangs on a delay cell's output, and its load slowed the sibling
+  leaf by about 70 ps. The patch should prefer a parent net driven by a
+  buffer. This is within the limit and was left as it is, because a change
+  would mean a new ECO layout and sign-off.
+- The own bench catches 26 of 30 mutants over all modules, exactly the
+  release bar, so one more survivor there fails a later release.
 - The dry run's goals counted fillers and diodes, which the command does
   not, so the goals on cells added and removed are loose against the
   command's counts (330 of 1,400 and 156 of 1,300).
+- The kit's extra DRC rules have not been run on ECO 1's layout.

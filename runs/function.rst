@@ -452,11 +452,16 @@ hold-off case below, and passes the other ten.
 
 One case is outside the sign-off bench. HOLDOFF 65,535 needs 65,536 steps
 to show an event just outside the hold-off, 7.1 million CLK_BRD cycles and
-96 s of simulation, over the bench's 40 s for all runs together, and the
-bench has no thirteenth run. The case tests/cases/holdoff_long is in the
-patched cases, and it passed once on the patched RTL when run by hand with
-the sign-off's bench build. It is not in any make target, so no later run
-repeats it. Faults planted in a copy of the reference model showed that
-only this case catches HOLDOFF bits 10 to 15 stuck at 0, a 16-bit compare
-of the step distance and a sign-extended HOLDOFF, which stay open for the
-sign-off bench.
+about 100 s of simulation, over the bench's 40 s for all runs together, and
+the bench has no thirteenth run. The case tests/cases/holdoff_long is in the
+patched cases, and ``make test-eco1-long`` runs it with a Verilator build
+of the patched bench of its own (tests/long/run_long.py), the kit's SRAM
+models and small models of the pads and the clock gate. It passed on the
+patched RTL in 126 s, and ``make test-eco1-long-fault``, the same bench on
+release 1.0's RTL, failed as it must at the first event inside the 16-bit
+hold-off. CI runs both beside the placement, and both passed in the CI
+steps on a clean checkout of commit e88e5ec. Faults
+planted in a copy of the reference model showed that only this case catches
+HOLDOFF bits 10 to 15 stuck at 0, a 16-bit compare of the step distance and
+a sign-extended HOLDOFF, so those faults are covered by this run and not by
+the sign-off bench.

@@ -344,6 +344,26 @@ run.
      - Not run
      - 0.842
      - 37,832
+   * - S11, release 1.0
+     - ``make signoff`` with the release bars from a clean checkout: rebuilt to GDS (S8 byte for byte), SIGNOFF PASS, own scripts PASS, views
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - 0
+     - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release
+     - 0.839
+     - 37,646
+   * - S11, ECO 1
+     - The same run: ECO 1 rebuilt on it (E5 byte for byte), SIGNOFF PASS with the release bars, own scripts PASS, views of release 1.1
+     - +0.655
+     - 0
+     - +3.248
+     - +0.084 slow, +0.033 fast
+     - 0
+     - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release
+     - 0.842
+     - 37,832
 
 2 Records
 =========
@@ -355,5 +375,6 @@ G2 and R1 in placement_route.rst, C3 in clock_tree.rst, and the first full
 pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
 second pass (R4 to S5) in second_pass.rst, the third (R7 to S7) in
 third_pass.rst, and the release run S8 with its worst paths and the
-read-back of the views in release.rst. ECO 1 (D1, E1 to E5 and the sign-off
-runs on E5) is in eco1.rst, and its function run F8 in function.rst.
+read-back of the views in release.rst. ECO 1 (D1, E1 to E5, the sign-off
+runs on E5 and the clean-checkout ``make signoff`` S11 of both releases) is
+in eco1.rst, and its function run F8 in function.rst.

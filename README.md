@@ -21,8 +21,8 @@ stays open.
 
 | Release | Content | State | Runs | Commit |
 |---|---|---|---|---|
-| 1.0 | The routed, sealed and filled chip | Signed off: SIGNOFF PASS with the release bars, every own script PASS | S8 | 81b0445 (built), 9142b8e (released) |
-| 1.1 | ECO 1, the 16-bit hold-off, as a scripted change on release 1.0's routed database | Not signed off: drc and the release run have not run on its layout | E5, S10, F8 | b622930 (built), this commit (records) |
+| 1.0 | The routed, sealed and filled chip | Signed off: SIGNOFF PASS with the release bars, every own script PASS, in S8 and again in S11 | S8, S11 | 81b0445 (S8), a2174f7 (S11) |
+| 1.1 | ECO 1, the 16-bit hold-off, as a scripted change on release 1.0's routed database | Signed off: SIGNOFF PASS with the release bars, every own script PASS | E5, S11, F8 | b622930 (E5), a2174f7 (S11) |
 
 Release 1.0 stays buildable as it was: its sources and flow stages are
 unchanged, `make release` still builds it, and a rebuild of its finish
@@ -30,7 +30,8 @@ stage gave S8's final database, DEF and netlist byte for byte. Its GDS is
 now written without time stamps and with the fill in a fixed order, so
 that a rebuild gives the same checksum: 298,569,848 bytes, SHA-256
 8b157becb1f184a9991e34b64e1f1f70e15cca74a3c7ae212e02be41192d2f5b, the same
-in two rebuilds, and KLayout's LayoutDiff finds it identical to S8's GDS.
+in two rebuilds of the working build and in the clean-checkout rebuild of
+S11, and KLayout's LayoutDiff finds it identical to S8's GDS.
 S8's recorded checksum (40efe4ad...) held S8's write time in its header.
 
 Release 1.1 is ECO 1 (the specification of ECO 1, doc/eco1_spec.rst). The
@@ -42,19 +43,22 @@ and 330 cells added (fillers and diodes apart), and no start cell moved
 signoff/msap_chip_eco1.toml, with the same locked limits, a frozen start
 at release 1.0's final database and goals on the change.
 
-The checks of release 1.1 so far are all on the routed ECO layout of run
-E5:
+Run S11 was one `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit a2174f7, with build/ empty, followed by `make views`
+and `make views-eco1`. It rebuilt release 1.0 from synthesis to GDS and ECO
+1 on it, and signed off both with the release bars:
 
-- S10 ran every check of the command but drc and lvs in one run: 28
-  passed, among them equiv (the layout's netlist against the synthesis of
-  the patched RTL), gatesim, frozen, electrical, slack at every corner, ir
-  and the goals. LVS ran in a run of its own beside it and passed (24 of 24 items).
-- Every own script of `make signoff` passed on E5 with the ECO's settings.
-- F8 and CI run the function checks of the patched RTL (bench, coverage,
-  mutants), which pass.
-- Not run on E5: drc, the release run (`make release-eco1`), and a `make
-  signoff` of both releases from a clean checkout. These are the next
-  work, and release 1.1 is not signed off until one such run passes.
+- Release 1.0: `SIGNOFF PASS msap_chip: 29 passed`, every own script PASS.
+  Its final database and netlist equal S8's byte for byte, and its GDS has
+  the checksum above.
+- Release 1.1: `SIGNOFF PASS msap_chip_eco1: 30 passed`, drc and lvs
+  included, and every own script PASS with the frozen exceptions and the
+  floorplan check. Its final database, DEF and netlist equal E5's byte for
+  byte, and its GDS is 298,667,930 bytes, SHA-256
+  4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca, as
+  written by E5.
+- `make signoff` took 3 h 10 min, with the two levels side by side once
+  release 1.0's layout existed. The record is runs/eco1.rst, section 10.
 
 ### Release 1.0, run S8
 
@@ -91,10 +95,11 @@ and the SRAMs together. Earlier passes are recorded in runs/first_pass.rst
 (P6 to S2), runs/second_pass.rst (R4 to S5) and runs/third_pass.rst (R7 to
 S7). The command's recorded figures are in runs/signoff.csv.
 
-The targets are listed below against release 1.0 (S8) and release 1.1
-(E5, checked by S10 and the own scripts).
+The targets are listed below against release 1.0 (S8, repeated by S11)
+and release 1.1 (E5, rebuilt and signed off by S11, with figures equal to
+S10's).
 
-| Target (implementation specification) | Limit | Release 1.0, S8 | Release 1.1, E5 |
+| Target (implementation specification) | Limit | Release 1.0, S8 | Release 1.1, E5 and S11 |
 |---|---|---|---|
 | Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.489) |
 | Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | +3.248 ns at slow, TNS 0 |
@@ -107,8 +112,8 @@ The targets are listed below against release 1.0 (S8) and release 1.1
 | Die area, fixed at RTL freeze | 11,290,000 um2 | 11,289,600 um2 (3,360 x 3,360 um) | The same |
 | Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | VDD 0.154%, VSS 0.130%, at 13.09 mW |
 | TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, 0 places | Met, 0 places |
-| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | Not run |
-| LVS, routing, antennas | 0 | Clean | Clean (LVS in a run of its own) |
+| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | 0 markers counted (S11), the same 987 Pad.fR markers noted; extra rules not run |
+| LVS, routing, antennas | 0 | Clean | Clean |
 | Sweep within one step | 22,000 CLK cycles | 8,292 | 8,292 |
 | Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | 37,832 at sign-off |
 
@@ -142,13 +147,26 @@ the bench, gatesim included in F7, runs/function.rst) and the read-back of the v
   Act.c on the rails' Activ.
 - Simultaneous switching of the outputs, ESD, package parasitics and
   operation above 125 C were not analysed (Integration Notes, section 8).
-- Release 1.1: drc, the release run and a clean-checkout `make signoff` of
-  both releases have not run on ECO 1's layout (E5). Its clock spread at
-  slow is 0.679 ns of 0.7, because its third clock leaf hangs on a delay
-  cell's output. The long hold-off case (HOLDOFF 65,535) is outside the
-  sign-off bench and outside make. On the patched RTL the own bench catches
-  26 of 30 mutants, exactly the release bar (runs/eco1.rst, section 10,
-  and runs/function.rst, section 11).
+- Release 1.1: its clock spread at slow is 0.679 ns of 0.7, because its
+  third clock leaf hangs on a delay cell's output. On the patched RTL the
+  own bench catches 26 of 30 mutants over all modules, exactly the release
+  bar, with the same survivors as release 1.0 and mutant 18 undecided. The
+  kit's extra DRC rules have not been run on its layout (runs/eco1.rst,
+  section 12).
+
+## Release 1.1
+
+Release 1.1 is ECO 1 as signed off by run S11. It holds the items below,
+written by `make signoff` with the release bars and `make views-eco1` on a
+clean checkout, in the same set as release 1.0.
+
+| Item | Where |
+|---|---|
+| Sealed, filled GDS, 298,667,930 bytes, SHA-256 4152f252...5f730ca | build/msap_chip_eco1/views/msap_chip.gds, with msap_chip_gds.txt |
+| Pad list by side, order and lead, the same as release 1.0's | msap_chip_pads.txt in the views |
+| Board pad report, func and shift at slow and fast, within 6 ps of release 1.0's | msap_chip_board_pads.txt in the views, excerpted in runs/eco1.rst, section 11 |
+| Abstract LEF, gate netlist, SPEF of three corners, SDC of two modes, Liberty of six mode and corner pairs | build/msap_chip_eco1/views |
+| Register map, chain lengths and other changes for the integrator | Integration Notes, section 10 |
 
 ## RTL freeze
 
@@ -189,11 +207,11 @@ Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
 
 | Command | Result |
 |---|---|
-| `make test` | The CI checks: bench, coverage and mutants of release 1.0 and of ECO 1's patched RTL, the check of ECO 1's cases, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
+| `make test` | The CI checks: bench, coverage and mutants of release 1.0 and of ECO 1's patched RTL, the check of ECO 1's cases, the long hold-off case and its failing case, the flow through placement, the floorplan check and its failing case, signoff's early run, the four-state reset check |
 | `make place` | Synthesis, floorplan, scan replacement, power grid with the pad straps, placement and scan stitching |
 | `make cts`, `make route`, `make eco`, `make finish` | Clock trees with post-tree repair, routing with antenna repair, slew and hold ECO on the routed layout, filler cells, seal ring, density fill and GDS |
 | `make views` | Hand-off views of the finished chip in build/msap_chip/views: GDS with its size and checksum, abstract LEF, gate netlist, SPEF at each corner, the SDC of each mode, a Liberty timing model of each mode at each corner, the pad list and the board pad report |
-| `make signoff` | Everything above and ECO 1, then for each release `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset, and for ECO 1 the frozen exceptions |
+| `make signoff` | Everything above and ECO 1, then for each release `signoff run` and the own scripts: power sources, board pads, utilization, clock insertion and spread, TopMetal2 spacing, scan shift, four-state reset, and for ECO 1 the frozen exceptions and the floorplan and scan check |
 | `make release` | `make signoff` with the release bars (nothing open, only the design's own bench for mutants), then `make views` |
 | `make clock-report-fault`, `board-pads-fault`, `tm2-spacing-fault`, `scan-shift-fault`, `power-sources-fault`, `utilization-fault` | Each own script on a bad input, which must fail |
 | `make cases` | Regenerates tests/cases from the reference model |
@@ -203,7 +221,8 @@ Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
 | `make eco1` | ECO 1 on release 1.0's final database, to the sealed, filled GDS in build/msap_chip_eco1, with the lists of added, removed and moved cells |
 | `make test-eco1-function` | Bench, coverage and mutants of the patched RTL, as CI runs them |
 | `make eco1-frozen`, `eco1-frozen-write`, `eco1-picture` | Checks or writes the frozen exceptions of the ECO's configuration, and draws its pictures |
-| `make signoff-release`, `signoff-eco1`, `release-eco1` | Sign-off of one release; `make signoff` runs both. `release-eco1` is release 1.1's release run with its views in build/msap_chip_eco1/views |
+| `make signoff-release`, `signoff-eco1`, `release-eco1`, `views-eco1` | Sign-off of one release; `make signoff` runs both, side by side once release 1.0's layout exists. `release-eco1` is release 1.1's release run followed by `views-eco1`, which writes its views in build/msap_chip_eco1/views |
+| `make test-eco1-long`, `test-eco1-long-fault` | The long hold-off case (HOLDOFF 65,535) on the patched RTL, and the same bench on release 1.0's RTL, which must fail |
 
 The test command is `make test`.
 
