@@ -390,7 +390,7 @@ Every target of the specification is listed below, for S8 and for E5.
    * - DRC
      - 0
      - 0 counted
-     - 0 counted (S11)
+     - 0 counted (S11, extra rules in S12)
    * - Sweep within one step
      - 22,000 cycles
      - 8,292
@@ -489,8 +489,11 @@ The ECO's release run adds three items to S10: drc, lvs and record.
 
 drc counts 0 markers with the main deck and the density rules, the same 987
 Pad.fR markers of the kit's bond pads being noted and not counted as in S8.
-The kit's extra rules were not run on ECO 1's layout, and no run has made
-them on it (S7 ran them on release 1.0's layout). The record check compares
+The kit's extra rules are left out at a release. S12, ``signoff run
+signoff/msap_chip_eco1.toml --only drc -j 4`` on the same layout in the
+working build (GDS checksum 4152f252...), ran them and passed with 0
+markers counted (``PASS  drc  3 of 3 items passed, 7081 s``), the 987
+Pad.fR markers of the bond pads noted as before. The record check compares
 the figures with S10's rows in runs/signoff.csv and passes.
 
 At the release bars only the design's own bench counts for the mutants and
@@ -551,4 +554,3 @@ not run.
 - The dry run's goals counted fillers and diodes, which the command does
   not, so the goals on cells added and removed are loose against the
   command's counts (330 of 1,400 and 156 of 1,300).
-- The kit's extra DRC rules have not been run on ECO 1's layout.

@@ -364,6 +364,16 @@ run.
      - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release
      - 0.842
      - 37,832
+   * - S12
+     - drc alone on ECO 1's layout with the kit's extra rules (not run at a release)
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - 0 counted (987 Pad.fR of the kit's bond pads noted)
+     - Not run
+     - Not run
 
 2 Records
 =========
@@ -376,5 +386,5 @@ pass (P6 to R3) with its sign-off runs S1 and S2 in first_pass.rst, the
 second pass (R4 to S5) in second_pass.rst, the third (R7 to S7) in
 third_pass.rst, and the release run S8 with its worst paths and the
 read-back of the views in release.rst. ECO 1 (D1, E1 to E5, the sign-off
-runs on E5 and the clean-checkout ``make signoff`` S11 of both releases) is
+runs on E5 and the clean-checkout ``make signoff`` S11 of both releases, and S12) is
 in eco1.rst, and its function run F8 in function.rst.

@@ -112,7 +112,7 @@ S10's).
 | Die area, fixed at RTL freeze | 11,290,000 um2 | 11,289,600 um2 (3,360 x 3,360 um) | The same |
 | Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | VDD 0.154%, VSS 0.130%, at 13.09 mW |
 | TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, 0 places | Met, 0 places |
-| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | 0 markers counted (S11), the same 987 Pad.fR markers noted; extra rules not run |
+| DRC, kit deck with density rules (extra rules in S7) | 0 | 0 markers counted; 987 Pad.fR markers of the kit's bond pads are noted by the command and not counted | 0 markers counted (S11), the same 987 Pad.fR markers noted; extra rules run in S12, 0 markers counted |
 | LVS, routing, antennas | 0 | Clean | Clean |
 | Sweep within one step | 22,000 CLK cycles | 8,292 | 8,292 |
 | Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | 37,832 at sign-off |
@@ -150,8 +150,7 @@ the bench, gatesim included in F7, runs/function.rst) and the read-back of the v
 - Release 1.1: its clock spread at slow is 0.679 ns of 0.7, because its
   third clock leaf hangs on a delay cell's output. On the patched RTL the
   own bench catches 26 of 30 mutants over all modules, exactly the release
-  bar, with the same survivors as release 1.0 and mutant 18 undecided. The
-  kit's extra DRC rules have not been run on its layout (runs/eco1.rst,
+  bar, with the same survivors as release 1.0 and mutant 18 undecided. (runs/eco1.rst,
   section 12).
 
 ## Release 1.1
