@@ -467,6 +467,11 @@ Both levels passed:
 
    make signoff: release 1.0 PASS, ECO 1 PASS
 
+The commits after a2174f7 add the long hold-off run under make and in CI
+(with one changed line in the patched cases' README) and the records. They
+change no RTL, constraint, flow stage or configuration, and S11 was not
+repeated on them.
+
 The rebuilt layouts equal the earlier ones. Release 1.0's final database
 and netlist equal R7's and S8's byte for byte, and its GDS has the checksum
 of section 9 (8b157bec...). ECO 1's synthesized netlist, final database,
