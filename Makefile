@@ -184,3 +184,4 @@ picture: place
 include flow/backend.mk
 include flow/signoff.mk
 include flow/eco1.mk
+include flow/spares.mk

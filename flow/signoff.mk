@@ -11,19 +11,25 @@ BOARD_CORNERS      := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 BOARD_MODES        := func shift
 OPENROAD_PY_QUIET  := openroad -python -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: signoff signoff-release signoff-eco1 signoff-level release release-eco1 views-eco1 power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
+.PHONY: signoff signoff-release signoff-eco1 signoff-spares signoff-level release release-eco1 release-spares views-eco1 views-spares power-sources power-sources-fault board-pads board-pads-fault utilization utilization-fault
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-# make signoff signs off release 1.0 and ECO 1, each with the command and
-# every own step on its own layout, and fails if either fails.
+# make signoff signs off release 1.0, ECO 1 (release 1.1) and the spares
+# (release 1.2), each with the command and every own step on its own
+# layout, and fails if any fails.
 ECO1_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_eco1.toml SIGNOFF_OUT=build/signoff/$(DESIGN)_eco1 \
               CHECK_BUILD=build/$(DESIGN)_eco1 CHECK_STAGE=eco1 CHECK_DESIGN=build/$(DESIGN)_eco1/src/design.json \
               SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco1-frozen eco1-floorplan"
+SPARES_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_spares.toml SIGNOFF_OUT=build/signoff/$(DESIGN)_spares \
+                CHECK_BUILD=build/$(DESIGN)_spares CHECK_STAGE=spares CHECK_DESIGN=build/$(DESIGN)_eco1/src/design.json \
+                SIGNOFF_STEPS="$(SIGNOFF_STEPS) spares-compare spares-compare-fault spares-floorplan \
+                spares-floorplan-fault spares-check spares-check-fault"
 
-# Once release 1.0's layout exists, the two levels run side by side, each
-# with its output in a log of its own, since the ECO starts from that layout.
+# Once release 1.0's layout exists, its sign-off runs beside the ECO and
+# spares stages, and the two later levels start when the spares stage has
+# ended. Each level logs on its own.
 SIGNOFF_LOGS := build/signoff
 
 signoff: finish
@@ -31,25 +37,33 @@ signoff: finish
 	@set +e; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release > $(SIGNOFF_LOGS)/make_signoff_release.log 2>&1 & \
 	release_job=$$!; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares > $(SIGNOFF_LOGS)/make_spares.log 2>&1; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1 > $(SIGNOFF_LOGS)/make_signoff_eco1.log 2>&1 & \
 	eco1_job=$$!; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-spares > $(SIGNOFF_LOGS)/make_signoff_spares.log 2>&1 & \
+	spares_job=$$!; \
 	wait $$release_job; first=$$?; \
 	wait $$eco1_job; second=$$?; \
-	for level in release eco1; do \
+	wait $$spares_job; third=$$?; \
+	for level in release eco1 spares; do \
 	    echo; \
 	    sed -n '/^make signoff of /,$$p' $(SIGNOFF_LOGS)/make_signoff_$$level.log | grep . || \
 	        tail -20 $(SIGNOFF_LOGS)/make_signoff_$$level.log; \
 	done; \
 	echo; \
 	echo "make signoff: release 1.0 $$([ $$first -eq 0 ] && echo PASS || echo FAIL)," \
-	    "ECO 1 $$([ $$second -eq 0 ] && echo PASS || echo FAIL)"; \
-	[ $$first -eq 0 ] && [ $$second -eq 0 ]
+	    "release 1.1 $$([ $$second -eq 0 ] && echo PASS || echo FAIL)," \
+	    "release 1.2 $$([ $$third -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ] && [ $$third -eq 0 ]
 
 signoff-release: finish
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-level
 
 signoff-eco1: eco1
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-level $(ECO1_LEVEL)
+
+signoff-spares: spares
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-level $(SPARES_LEVEL)
 
 # Every step runs even after one has failed, so that one run shows all the
 # work left. The target fails if any step failed.
@@ -81,7 +95,8 @@ signoff-level: $(CHECK_STAGE)
 # =============================================================================
 # The release bars leave nothing open, and only the design's own bench counts
 # for the mutants. The hand-off views follow from the same build. Release
-# 1.0 is the routed chip, release 1.1 is ECO 1 on it.
+# 1.0 is the routed chip, release 1.1 is ECO 1 on it, release 1.2 adds the
+# spares.
 release:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views
@@ -92,6 +107,17 @@ release-eco1:
 
 views-eco1:
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views $(ECO1_LEVEL)
+
+# Release 1.2 is release 1.1 with spare groups in its base layers.
+release-spares:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-spares SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views-spares
+
+# The spare list joins the views of release 1.2.
+views-spares:
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) views $(SPARES_LEVEL)
+	cp $(SPARES_WORK)/spare_list.txt build/$(DESIGN)_spares/views/$(DESIGN)_spares.txt
+	@echo "views-spares: spare list in build/$(DESIGN)_spares/views/$(DESIGN)_spares.txt"
 
 # =============================================================================
 # IR-drop feed points

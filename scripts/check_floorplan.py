@@ -33,6 +33,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("odb")
 parser.add_argument("--rotate", help="GROUP:INDEX of an SRAM to turn to R0 in memory before the checks")
 parser.add_argument("--unstitched", action="store_true", help="the chains are not stitched yet")
+parser.add_argument("--open-spare-pin", action="store_true",
+                    help="disconnect the first spare flop's SCE in memory before the checks")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -54,6 +56,16 @@ def microns(value):
     return value / units
 
 
+def is_register(inst):
+    name = inst.getMaster().getName()
+    return (inst.getMaster().isSequential() and name.startswith("sg13g2_") and "lgcp" not in name
+            and not name.startswith("sg13g2_dl"))
+
+
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 srams, strays = find_srams(block)
 if arguments.rotate:
     group, index = arguments.rotate.split(":")
@@ -62,6 +74,15 @@ if arguments.rotate:
     turned.setPlacementStatus("PLACED")
     turned.setOrient("R0")
     turned.setPlacementStatus(status)
+
+if arguments.open_spare_pin:
+    spare_registers = sorted((inst for inst in block.getInsts() if is_spare(inst) and is_register(inst)),
+                             key=lambda inst: inst.getName())
+    if not spare_registers:
+        sys.exit("check_floorplan: no spare flop to open")
+    # The spares are placed as dont-touch, which OpenDB refuses to disconnect.
+    spare_registers[0].setDoNotTouch(False)
+    spare_registers[0].findITerm("SCE").disconnect()
 
 # =============================================================================
 # Utilization
@@ -167,8 +188,7 @@ report(terms and not stray_terms, "pins", f"{len(terms)} port terminals, off the
 # =============================================================================
 # Scan
 # =============================================================================
-flops = [inst for inst in cells if inst.getMaster().isSequential() and inst.getMaster().getName().startswith("sg13g2_")
-         and "lgcp" not in inst.getMaster().getName() and not inst.getMaster().getName().startswith("sg13g2_dl")]
+flops = [inst for inst in cells if is_register(inst) and not is_spare(inst)]
 plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
 report(flops and not plain, "scan flops", f"{len(flops) - len(plain)} of {len(flops)} are scan flops, first plain {plain[:3]}")
 
@@ -256,6 +276,19 @@ else:
     report(balanced and all(ends) and not forks and not off_chains and not open_inputs, "chains",
            f"lengths {lengths}, ending at their out_data pads {ends}, {len(off_chains)} scan flops off the "
            f"chains, forks {forks[:2]}, {len(open_inputs)} open scan inputs")
+
+# Spare flops stay off the chains, and their inputs are held by the spare tie cells.
+spare_flops = [inst for inst in cells if is_register(inst) and is_spare(inst)]
+untied = []
+for inst in spare_flops:
+    for pin in ("D", "SCD", "SCE", "CLK", "RESET_B"):
+        iterm = inst.findITerm(pin)
+        net = iterm.getNet() if iterm else None
+        drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()] if net else []
+        if not (len(drivers) == 1 and is_spare(drivers[0]) and
+                drivers[0].getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi")):
+            untied.append(f"{inst.getName()}/{pin}")
+report(not untied, "spare flops", f"{len(spare_flops)} spare flops, {len(untied)} pins off the spare ties, first {untied[:3]}")
 
 # =============================================================================
 # Routing layers
