@@ -73,9 +73,15 @@ def route_ties():
         return any(extent[0] < x2 and x1 < extent[2] and extent[1] < y2 and y1 < extent[3]
                    for x1, y1, x2, y2 in windows)
 
+    texts = def_nets(arguments.def_file)
+    missing = [net.getName() for net in block.getNets() if net.getWire() is not None and not net.isSpecial() and
+               net.getName() not in texts]
+    if missing:
+        sys.exit(f"spares_route: {len(missing)} wired nets not found by name in the DEF, first {missing[:3]}")
     ties = []
     held = 0
     removed = 0
+    patched = 0
     for net in list(block.getNets()):
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -100,6 +106,18 @@ def route_ties():
                     else:
                         shapes.append((extent, box.getTechLayer(), *extent))
                     shape = odb.dbWirePathShape()
+        # The path iterator leaves out the router's patches, which are
+        # written as RECT after a point. They are read from the DEF text.
+        patches = []
+        for layer_name, steps in routing_paths(texts.get(net.getName(), "")):
+            point = None
+            for step in steps:
+                if step[0] == "point":
+                    point = step[1:3]
+                elif step[0] == "rect":
+                    extent = (point[0] + step[1], point[1] + step[2], point[0] + step[3], point[1] + step[4])
+                    patches.append((extent, block.getTech().findLayer(layer_name), *extent))
+        shapes += patches
         if not any(near_group(item[0]) for item in shapes):
             odb.dbNet_destroy(net)
             removed += 1
@@ -110,8 +128,9 @@ def route_ties():
         odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
+        patched += len(patches)
     print(f"spares_route: {len(ties)} tie nets in {len(windows)} groups, {held} start nets held as special "
-          f"wiring, {removed} start nets left out of the scratch session")
+          f"wiring with {patched} patches, {removed} start nets left out of the scratch session")
 
     os.makedirs(arguments.work, exist_ok=True)
     report = os.path.join(arguments.work, "tie_route_drc.rpt")
