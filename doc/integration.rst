@@ -964,3 +964,249 @@ sections 2 to 6. The items that change for the integrator are listed below.
 
 A board that never writes 0x20 sees release 1.1 behave as release 1.0,
 because HOLDOFF1 then keeps its reset value of 0.
+
+11 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with spare cells added to the base layers, so
+that a later small logic fix can be made in Metal1 to Metal5 and their vias
+alone. Nothing else changes. The function, register map, pins, pads,
+package, supplies, clocks, board budgets, outline and scan chains are those
+of release 1.1 (sections 2 to 7 and 10). Every spare input is tied low and
+no spare output is connected, so the spares take no part in the chip's
+function. The plan, section 10, gives their design. The figures of this
+section are from run A5, the spares stage, and S14, its release run (runs/spares.rst).
+
+11.1 Spare Groups
+-----------------
+
+The spares come in groups of 25 cells, 375.6 um2 each, with the cells
+listed below.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - Register, the design's scan flop
+   * - sg13g2_buf_8
+     - 1
+     - Clock leaf buffer, the design's leaf cell
+   * - sg13g2_slgcp_1
+     - 1
+     - Clock gate, the design's gate cell
+   * - sg13g2_buf_4
+     - 1
+     - Buffer
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - Delay cell for hold repair
+   * - sg13g2_inv_2, sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - Logic
+   * - sg13g2_nand3_1, sg13g2_nor3_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_xor2_1, sg13g2_mux2_1
+     - 1 each
+     - Logic
+   * - sg13g2_tielo
+     - 6
+     - Tie low of the group's 43 inputs
+   * - sg13g2_tiehi
+     - 1
+     - Spare constant 1, output open
+
+Release 1.2 holds 63 groups, 1,575 spare cells and
+378 tie nets.
+
+11.2 Placement
+--------------
+
+The groups lie in free sites beside the logic. Every register of the
+control units (pkt_rx, cfg_decoder, event_pkt, max_tracker and node_seq)
+has a group within 150 um and a second within 300 um, and every start
+standard cell has a group within 300 um, all Manhattan to the nearest point
+of a group's box. At least three groups lie along the channel of each delay
+table, where node_seq's table registers sit against the table pins. Each
+control unit has at least one group per 400 of its cells, and each datapath
+unit one per 1,500. No spare cell lies in the mouths of the channels
+between SRAMs, in the clock trunk gap or within 10 um of an SRAM. The reach
+of release 1.2 is given below.
+
+.. list-table:: Reach of the spare groups
+   :header-rows: 1
+
+   * - Distance
+     - Limit
+     - Release 1.2
+   * - Control-unit register to its nearest group, largest
+     - 150 um
+     - 123.7 um
+   * - Control-unit register to its second nearest group, largest
+     - 300 um
+     - 263.7 um
+   * - Start standard cell to its nearest group, largest
+     - 300 um
+     - 281.0 um
+
+The groups are counted by unit below. A group counts to the unit with the
+most start cells within 100 um of its centre. Clock, repair and hold
+buffers belong to no unit.
+
+.. list-table:: Spare groups by unit
+   :header-rows: 1
+
+   * - Unit
+     - Start cells
+     - Groups required
+     - Groups
+   * - pkt_rx
+     - 187
+     - One per 400 cells
+     - 1
+   * - cfg_decoder
+     - 1,541
+     - One per 400 cells
+     - 6
+   * - event_pkt
+     - 1,646
+     - One per 400 cells
+     - 6
+   * - max_tracker
+     - 1,021
+     - One per 400 cells
+     - 3
+   * - node_seq
+     - 1,026
+     - One per 400 cells, and three along each table channel
+     - 5
+   * - stack_lane, all six
+     - 10,236
+     - One per 1,500 cells
+     - 7
+   * - read_xbar
+     - 2,283
+     - One per 1,500 cells
+     - 3
+   * - cf_frontend
+     - 7,778
+     - One per 1,500 cells
+     - 17
+   * - ring_writer
+     - 642
+     - One per 1,500 cells
+     - 1
+   * - Other units and none
+     -
+     -
+     - 14 (6 beside the table wrappers, 8 with no unit within 100 um)
+   * - Total
+     - 37,585
+     -
+     - 63
+
+11.3 Ties
+---------
+
+Every spare input is tied low by a tielo of its group, with at most eight
+loads on a tie net. That covers the data, scan data, scan enable, clock and
+enable inputs and RESET_B, so the spare flops sit in reset with Q low and
+the clock gate's output stays low. No spare output is connected. The tiehi's
+output is left open as a spare constant 1. Spare cells are named
+spare_<GG>_<cell>_<k> and tie nets spare_<GG>_low_<k>, in which GG is the
+two-digit group, cell the master without sg13g2\_ and k an index within the
+group. The cells are placed FIRM and marked dont_touch.
+
+The spare flops are on no scan chain, so the chains, their order and their
+lengths are those of release 1.1, given in section 10.
+
+11.4 Spare List
+---------------
+
+``make views-spares`` writes the spare list msap_chip_spares.txt into
+release 1.2's views folder, build/msap_chip_spares/views. It has a header
+line and one line a spare cell, with the columns below.
+
+.. list-table:: Columns of the spare list
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - name
+     - Instance name, spare_<GG>_<cell>_<k>
+   * - cell
+     - Master, with the sg13g2\_ prefix
+   * - group
+     - Group number
+   * - x_um, y_um
+     - Lower-left corner of the cell in die coordinates, origin at the die's lower-left corner
+   * - Tie net of each input
+     - The cell's inputs as pin:net pairs, for example D:spare_07_low_1, and a dash for the tie cells, which have none
+
+11.5 What the Spares Serve
+--------------------------
+
+A group offers two registers and 16 logic, buffer and clock cells, so two
+groups at one place serve a fix of about four registers and 30 gates. The
+group's buf_8 can drive a new clock leaf, its dlygate4sd3_1 repairs hold on
+a new path, and its tiehi gives a constant 1. A larger change needs the
+base layers. ECO 1, with 24 registers in three units, 280 gates and 21
+buffers, is an example.
+
+11.6 Using the Spares
+---------------------
+
+A later metal-only change connects spare cells by rerouting in Metal1 to
+Metal5 and their vias. It must do the following.
+
+1. Cut each spare input that it uses from its tie net. Inputs left on their
+   ties stay low.
+2. Connect a spare flop's CLK to a clock leaf net only where the leaf stays
+   within the fanout limit of eight. Otherwise the group's buf_8 becomes a
+   new leaf, balanced to its siblings' arrival. The spread target is
+   0.7 ns, and release 1.1 leaves 21 ps of margin at slow.
+3. Keep every net that it joins within the fanout limit of eight.
+4. Connect RESET_B of each spare flop that it uses to the synchronized
+   reset of the flop's clock domain. A flop whose RESET_B stays on its tie
+   stays in reset.
+5. Put new flops into a scan chain, or give the reason they stay out. Note
+   that release 1.2's floorplan and scan check requires the D, SCD, SCE,
+   CLK and RESET_B pins of every spare_* flop on tie nets, so the check must
+   be brought in line with the change.
+6. Check hold, of which release 1.1 keeps 33 ps at fast. The dlygate4sd3_1
+   cells are for hold repair.
+7. Sign off with the frozen check keeping base_layers against release 1.2.
+
+11.7 Hand-off Views
+-------------------
+
+``make views-spares`` writes the views of release 1.2 into
+build/msap_chip_spares/views: the GDS, LEF, Liberty, netlist, SPEF and SDC
+views, the pad list and the board pad report, as in section 9, and the
+spare list of section 11.4. ``make release-spares`` runs release 1.2's
+sign-off with the release bars and then ``make views-spares``. The netlist
+holds the spare cells and their tie nets. The items that change for the
+integrator are listed below.
+
+.. list-table:: Changes of release 1.2
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Spare groups
+     - None
+     - 63 groups of 25 cells
+   * - Standard cells at sign-off
+     - 37,832
+     - 39,407 (39,160 standard cells and 247 antenna diodes)
+   * - Spare list
+     - None
+     - msap_chip_spares.txt
+   * - Views
+     - build/msap_chip_eco1/views
+     - build/msap_chip_spares/views, written by ``make release-spares``, or by ``make views-spares`` after ``make signoff-spares``
+   * - GDS, size and SHA-256
+     - 298,667,930 bytes, 4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca
+     - 299,252,378 bytes, 341f439b1e515046417e95e1859084ea8234096c7cadf9cec78ffab326a56c9e

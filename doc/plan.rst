@@ -336,3 +336,351 @@ register. The clock gates are sg13g2_slgcp_1 with SCE on scan_en, so they
 pass the clock in shift. scripts/scan_shift.py shifts a pattern through
 every chain of the final netlist and fails on any chain that does not return
 it.
+
+10 Spare Cells, Release 1.2
+===========================
+
+Release 1.2 is release 1.1 with spare cells added to the base layers, and
+nothing else. No function, port, pin, clock tree, scan chain, start cell or
+start net changes. A later small logic fix can then be made in Metal1 to
+Metal5 and their vias alone, and signed off with the sign-off tool's frozen
+check keeping base_layers. The spares serve small fixes, about four
+registers and 30 gates at one place (two groups). A change of ECO 1's size
+(24 registers, 280 gates and 21 buffers) still needs the base layers.
+
+10.1 Group Mix
+--------------
+
+Spares are placed in groups of one fixed mix, listed below with the size of
+each cell from the kit's LEF. Every cell is one row high (3.78 um).
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+     - Area (um2)
+     - Inputs
+     - Use
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 16.80
+     - 127.01
+     - 10
+     - The design's scan register
+   * - sg13g2_buf_8
+     - 1
+     - 6.24
+     - 23.59
+     - 1
+     - The design's clock leaf cell
+   * - sg13g2_slgcp_1
+     - 1
+     - 8.16
+     - 30.84
+     - 3
+     - The design's clock gate
+   * - sg13g2_buf_4
+     - 1
+     - 3.84
+     - 14.52
+     - 1
+     - Buffer
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - 4.32
+     - 16.33
+     - 1
+     - Hold repair
+   * - sg13g2_inv_2
+     - 2
+     - 1.92
+     - 14.52
+     - 2
+     - Logic
+   * - sg13g2_nand2_1
+     - 2
+     - 1.92
+     - 14.52
+     - 4
+     - Logic
+   * - sg13g2_nor2_1
+     - 2
+     - 1.92
+     - 14.52
+     - 4
+     - Logic
+   * - sg13g2_nand3_1
+     - 1
+     - 2.40
+     - 9.07
+     - 3
+     - Logic
+   * - sg13g2_nor3_1
+     - 1
+     - 2.40
+     - 9.07
+     - 3
+     - Logic
+   * - sg13g2_a21oi_1
+     - 1
+     - 2.40
+     - 9.07
+     - 3
+     - Logic
+   * - sg13g2_o21ai_1
+     - 1
+     - 2.40
+     - 9.07
+     - 3
+     - Logic
+   * - sg13g2_xor2_1
+     - 1
+     - 3.84
+     - 14.52
+     - 2
+     - Logic
+   * - sg13g2_mux2_1
+     - 1
+     - 4.80
+     - 18.14
+     - 3
+     - Logic
+   * - sg13g2_tielo
+     - 6
+     - 1.92
+     - 43.55
+     -
+     - Ties of the group's inputs
+   * - sg13g2_tiehi
+     - 1
+     - 1.92
+     - 7.26
+     -
+     - Spare constant 1
+   * - Group
+     - 25
+     - 99.36
+     - 375.60
+     - 43
+     -
+
+A group is 25 cells, 99.36 um of row and 375.6 um2. The mix was first
+counted as 24 cells and about 380 um2, but the cells listed add up to 25,
+and every count below uses 25. At eight loads a tie net, the 43 inputs need
+six tielo cells, which take up to 48 loads. Besides the flops and ties, a
+group holds 16 cells, so two groups give four registers and 32 cells, the
+capacity stated above.
+
+10.2 Ties and Scan
+------------------
+
+Every spare input is tied low by a tielo of its group, with at most eight
+loads a tie net. That covers data, scan data, scan enable, clock, the clock
+gate's enables and RESET_B, so the spare flops sit in reset with Q low. No
+spare output is connected. The tiehi's output is left open as a spare
+constant 1. The names follow the pattern below, in which GG is the two-digit
+group, cell the master without sg13g2\_ and k an index within the group.
+
+.. list-table:: Spare names
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - Spare cell
+     - spare_<GG>_<cell>_<k>
+     - spare_07_nand2_1_1
+   * - Tie net, k from 0 to 5
+     - spare_<GG>_low_<k>
+     - spare_07_low_3
+
+The spare cells are placed FIRM and marked dont_touch, so that later repair
+and buffering leave them alone.
+
+Spare flops stay off the scan chains, because a flop held in reset shifts
+out a constant. The chain count, order and lengths are therefore release
+1.1's. The floorplan and scan check (scripts/check_floorplan.py) leaves out
+spare_* flops and requires their D, SCD, SCE, CLK and RESET_B pins to be on
+tie nets.
+
+10.3 Number and Placement
+-------------------------
+
+The groups must meet the targets below. Distances are Manhattan, from a
+cell's centre to the nearest point of a group's box. The control units are
+pkt_rx, cfg_decoder, event_pkt, max_tracker and node_seq, and the datapath
+units stack_lane, read_xbar, cf_frontend and ring_writer.
+
+.. list-table:: Spare placement targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Every control-unit register to its nearest group
+     - 150 um
+   * - Every control-unit register to its second nearest group
+     - 300 um
+   * - Every start standard cell to its nearest group
+     - 300 um
+   * - Groups along the channel of each delay table
+     - At least 3
+   * - Groups of each control unit
+     - One per 400 of its cells, rounded, at least one
+   * - Groups of each datapath unit
+     - One per 1,500 of its cells, rounded, at least one
+
+At the 0.4 ns a millimetre of section 6, a spare 150 um away costs about
+60 ps of buffered wire at slow, and one 300 um away about 120 ps. node_seq
+holds 120 table data registers per table in the 90 um channels against the
+table pins, which run over 780 um. A group reaches 150 um either way, which
+covers 300 um of channel, so three groups cover a table's 780 um. A group
+at the unit's register centroid would instead land near the middle of the
+spine, about 1 mm from every table register.
+
+flow/spares_place.py places the groups. Candidate centres lie on a 10 um
+grid. A centre qualifies where its 40 um window holds free filler sites of
+at least a group's area, at least one start cell lies within 40 um, and no
+keep-out lies within the window. The keep-outs are the channel mouths, the
+clock trunk gap and the SRAMs with their 10 um halo. A 40 um window holds
+about ten rows, 1,600 um2, so a group needs about a quarter of it free.
+
+A greedy cover picks centres for the targets of the registers and the start
+cells first. Groups are then added until each delay table's channel holds
+three and each unit its share. Each group is packed into the filler sites
+of its window, nearest rows first. A cell goes only where each pin that
+gets a tie has a via spot (on a Metal2 track or at the pin's middle) clear
+of start wiring (Metal2 of start nets and of the grid's via stacks), and
+where no start Metal1 wire is near,
+because the start nets' wiring stays as it is. The window grows from 40 to
+80 um, and a group that does not fit moves to the nearest candidate centre
+within 80 um that does. The targets are then measured on the placed groups,
+and a group is added where one falls short. Where the router later finds no
+access to a spare pin, that place is avoided and the groups are placed
+again, in at most four rounds.
+
+The stage's run A5 placed 63 groups, and the sizes below follow. The core
+is 2,600 x 2,600 um, 6.76 mm2.
+
+.. list-table:: Spare sizes at 63 groups (run A5)
+   :header-rows: 1
+
+   * - Figure
+     - One group
+     - 63 groups
+   * - Cells
+     - 25
+     - 1,575
+   * - Spare registers
+     - 2
+     - 126
+   * - Area
+     - 375.6 um2
+     - 23,660 um2
+   * - Share of the core
+     - 0.0056%
+     - 0.35%
+   * - Inputs
+     - 43
+     - 2,709
+   * - Tie nets
+     - 6
+     - 378
+   * - Tie wiring
+     - About 200 um
+     - 12,880 um
+
+The spares raise the utilization of release 1.1, 54.0% routed with the
+SRAMs, to about 54.4%. The tie wiring comes to about 34 um a tie net.
+
+10.4 Implementation
+-------------------
+
+The spares are made by one stage on release 1.1's final database, ``make
+spares`` (flow/spares.mk), which writes release 1.2 into
+build/msap_chip_spares. Its steps are listed below.
+
+1. flow/spares_place.py places the groups as in section 10.3, removes the
+   fillers under them, makes the tie nets and connects every spare input.
+2. flow/spares_route.py reads the placed DEF into a scratch OpenROAD
+   session. Every start net with a wire within 15 um of a group becomes
+   special wiring, with its shapes and the router's patches (RECT in the
+   DEF) as special wires, which the router keeps. All other start nets are left out of the session. The tie nets
+   alone are then routed, global and detailed, on Metal2 to Metal5. The
+   step stops on any router marker or unrouted tie net.
+3. The tie wiring is written from the scratch DEF into the database, which
+   is written out again and compared with what the router wrote. Every
+   signal net must have a wire, and check_antennas must report 0.
+4. Release 1.0's finish stage runs unchanged (fillers, port pins, seal
+   ring, density fill, GDS).
+5. flow/spares_compare.py requires every start net and every supply net of
+   release 1.1's final DEF to be written exactly as before in release 1.2's
+   final DEF, and the only new nets to be tie nets. Its failing case,
+   ``make spares-compare-fault``, compares release 1.0 with release 1.1 and
+   must fail.
+
+The tie nets are routed alone, because the router moves existing wires,
+clock trunks included, even where they are marked FIXED. The frozen
+clock_tree item compares cells, places and sinks but not wires, and release
+1.1 keeps only 21 ps of spread margin at slow and 33 ps of hold at fast, so
+no start wire may move. The scratch session reads the DEF, not the
+database, to avoid a crash of the router. Where the router finds no access
+to a spare pin, the cell's place joins an avoid list and step 1 runs again.
+
+The dry run, ``make spares-dry-run``, runs steps 1 and 2 alone. Its counts
+set the goals of section 10.5.
+
+10.5 Sign-off
+-------------
+
+Release 1.2 is signed off by ``make signoff-spares`` with
+signoff/msap_chip_spares.toml, and with the release bars by ``make
+release-spares``. The configuration's frozen start is release 1.1's final
+database. It keeps ports, pins, pin order, outline, placement, clock tree
+and logic, with spare_* excepted. Its goals are listed below.
+
+.. list-table:: Goals of release 1.2
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - At 63 groups
+   * - cells_added
+     - At most the placed spare count, 25 a group
+     - 1,575
+   * - cells_removed
+     - 0
+     - 0
+   * - cells_moved
+     - 0
+     - 0
+   * - cells_resized
+     - 0
+     - 0
+   * - nets_rerouted
+     - From the dry run, the tie nets alone when no start wire moves
+     - 378
+
+The project's checks of the spares run after the sign-off command. They
+are listed below, each with a case that must fail.
+
+.. list-table:: Spare checks of release 1.2
+   :header-rows: 1
+
+   * - Step
+     - Requires
+     - Failing case
+   * - spares-compare
+     - Start and supply nets written as in release 1.1, only tie nets new
+     - Release 1.0 against release 1.1
+   * - spares-floorplan, scripts/check_floorplan.py
+     - Release 1.1's chains, spare flops off them with D, SCD, SCE, CLK and RESET_B on tie nets
+     - One spare flop's SCE left open
+   * - spares-check, scripts/spare_check.py
+     - The group mix, every spare input on a tie net of at most eight loads, no spare output connected, no spare cell in a keep-out, and the distance targets of section 10.3
+     - The group nearest to the most control registers removed
+
+A later metal-only change on release 1.2 is signed off with the frozen
+check keeping base_layers against release 1.2. What such a change must do
+to use the spares is given in the Integration Notes, section 11.

@@ -374,6 +374,86 @@ run.
      - 0 counted (987 Pad.fR of the kit's bond pads noted)
      - Not run
      - Not run
+   * - A1
+     - Release 1.2, development scratch routing of the tie nets: 1,642 markers against held Metal2, then DRT-0073 on one group
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - 1,642 router markers (first placement)
+     - Not run
+     - 63 groups, 1,575 spare cells
+   * - A2, A3
+     - Release 1.2 stage: finish stopped on cells off the site grid (A2); no group placed (A3)
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not recorded
+   * - A4
+     - Release 1.2 stage to GDS: 63 groups, 378 tie nets, start wiring unchanged
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - 0
+     - 0 router markers in the scratch session
+     - Not recorded
+     - 1,575 spare cells added
+   * - S13
+     - Sign-off of A4 with the release bars: routing failed (13 Metal2 spacing markers at start nets' patches); stopped during drc
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - 0
+     - Not run to the end
+     - Not recorded
+     - 1,575 spare cells added
+   * - A5
+     - Release 1.2 stage to GDS with the patches held: 0 markers, start wiring unchanged
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - 0
+     - 0 router markers; 0 by the router's checker around every group
+     - Not recorded
+     - 1,575 spare cells added
+   * - D2
+     - Dry run of release 1.2: placement and tie routing, no splice or finish
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - 0 router markers
+     - Not run
+     - 63 groups, 1,575 cells, 378 tie nets
+   * - S14
+     - Sign-off of A5 with the release bars: every check PASS but record (no row for release 1.2 yet); own steps PASS
+     - +0.655
+     - 0
+     - +3.248
+     - +0.085 slow, +0.032 fast
+     - 0
+     - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release
+     - 0.866
+     - 39,407
+   * - S15
+     - Record run of release 1.2 on A5's layout (--record), writing its row in signoff.csv
+     - +0.655
+     - 0
+     - Not run
+     - +0.032 (fast)
+     - Not run
+     - Not run
+     - 0.866
+     - Not recorded
 
 2 Records
 =========
@@ -387,4 +467,6 @@ second pass (R4 to S5) in second_pass.rst, the third (R7 to S7) in
 third_pass.rst, and the release run S8 with its worst paths and the
 read-back of the views in release.rst. ECO 1 (D1, E1 to E5, the sign-off
 runs on E5 and the clean-checkout ``make signoff`` S11 of both releases, and S12) is
-in eco1.rst, and its function run F8 in function.rst.
+in eco1.rst, and its function run F8 in function.rst. Release 1.2 (A1 to
+A5, D2, S13 and S14) is in spares.rst, and the releases with their hand-off
+items are summed up in releases.rst.

@@ -27,3 +27,17 @@ msap_chip_eco1,setup_slack_ns,0.655496
 msap_chip_eco1,synth_cells,26263
 msap_chip_eco1,timed_endpoints,50927
 msap_chip_eco1,wire_length_um,3.19672e+06
+msap_chip_spares,bench_sweep_cycles,8292
+msap_chip_spares,cell_area_um2,865721
+msap_chip_spares,core_area_um2,6.76208e+06
+msap_chip_spares,die_area_um2,1.12896e+07
+msap_chip_spares,excepted_endpoints,16496
+msap_chip_spares,exceptions,6
+msap_chip_spares,hold_slack_ns,0.032453
+msap_chip_spares,max_delays_ns,10
+msap_chip_spares,period_ns,11.3635
+msap_chip_spares,power_mw,13.0886
+msap_chip_spares,setup_slack_ns,0.655496
+msap_chip_spares,synth_cells,26263
+msap_chip_spares,timed_endpoints,50927
+msap_chip_spares,wire_length_um,3.20924e+06
