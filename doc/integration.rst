@@ -741,9 +741,11 @@ same trees.
 
 rst_n is asynchronous and active low. It must be held low for at least four
 CLK_BRD cycles with both clocks running. While it is low every register takes
-its reset value, and the board output pins take theirs at a CLK_BRD edge, so
-out_valid falls at the first CLK_BRD edge after rst_n falls and no pin
-changes between CLK_BRD edges.
+its reset value. out_data, out_valid, out_irq and out_overrun take their reset
+values at the first CLK_BRD edge after rst_n falls, or at the second where
+rst_n falls just before the first, and only in the CLK_BRD cycle after that
+first edge can a pin settle late. The board controller must be reset with the
+chip, so no byte of that cycle is used.
 
 Each clock domain leaves reset two of its own edges after rst_n rises, so
 CLK_BRD can leave reset up to two CLK_BRD cycles after CLK. The chip then

@@ -5,7 +5,7 @@ Gunningite-MSAP Interface
 1 Pins
 ======
 
-The chip has 23 signal pads and 40 supply pads in a 64-lead ceramic QFP, with
+The chip has 27 signal pads and 36 supply pads in a 64-lead ceramic QFP, with
 one lead left unbonded. Every signal pin is a 3.3 V CMOS pin of the kit's pad
 library. The signal pins are listed below.
 
@@ -123,9 +123,11 @@ listed below and hold in the functional and the scan shift mode.
    * - test_mode, scan_en
      - Static in each mode
 
-Every output pin changes only in the window after a clk_brd rising edge, in
-reset too. The board therefore samples the outputs at the next clk_brd edge.
-Measured clock-to-out and input hold figures at every board pin are kept in
+Every output pin changes only in the window after a clk_brd rising edge, and
+in reset as the chip specification gives in section 8. The board therefore
+samples the outputs at the next clk_brd edge. A pin that changes within k
+CLK_BRD cycles of an edge has its new value at the latest just after the kth
+edge that follows, and the board sees it at the next one. Measured clock-to-out and input hold figures at every board pin are kept in
 the run records.
 
 3 Input Bus
@@ -181,6 +183,8 @@ resource is listed below.
      - The running sweep keeps the values of its own step. The write reaches the next step whose sample packet completes after it.
    * - An event or status packet finds four packets in the queue
      - The packet is dropped and the overrun flag is set. For an event, the event still counts as declared for the hold-off.
+   * - An event and a status packet are made in the same cycle
+     - The event enters the queue first. With one place left the status packet is dropped and sets the overrun flag.
    * - out_ready held low
      - out_data and out_valid hold. The queue fills with four packets, and every later event and status packet is dropped.
    * - A control packet clears the overrun flag in the cycle in which a new cause sets it
@@ -190,6 +194,6 @@ resource is listed below.
    * - in_sop arrives before the last byte of an open packet
      - The open packet is malformed and has no effect, and the byte with in_sop starts a new packet.
    * - Reset asserted while an output packet is on the bus
-     - out_valid falls at the next clk_brd edge and the rest of the packet is lost. The pins change only at clk_brd edges. out_valid stays low through reset and the memory clear, and the first packet after the clear is whole.
+     - out_valid falls at the first or second clk_brd edge (chip specification, section 8) and the rest of the packet is lost. out_valid stays low through reset and the memory clear, and the first packet after the clear is whole.
    * - Reset asserted while a packet is on the input bus
      - The packet is lost. After the clear, its remaining bytes are stray.

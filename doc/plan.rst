@@ -60,9 +60,9 @@ below with their clocks.
 =====================
 
 The lane count LANES is the main sizing parameter. The sweep of the full grid
-takes 24 x ceil(2048 / LANES) cycles plus the pipeline, which is 8,224 cycles
-at six lanes, 9,860 at five and 12,312 at four, all well within the 22,000
-cycles of a step. The cell counts of the synthesis of run P3 (runs/runs.rst) at six lanes are
+takes 24 x ceil(2048 / LANES) cycles plus the pipeline. From the first table
+read to the tracker decision that is 8,225 cycles at six lanes, 9,861 at five
+and 12,313 at four, all well within the 22,000 cycles of a step. The cell counts of the synthesis of run P3 (runs/runs.rst) at six lanes are
 listed below (Yosys with the slow corner's library, before scan replacement).
 
 .. list-table:: Cells by unit at synthesis, six lanes, run P3
@@ -134,7 +134,7 @@ clock trees, 1,544 hold buffers, antenna diodes and the routed ECO, the
 routed chip has 37,388 standard cells of 0.837 mm2, 53.9% of the core with
 the SRAMs (scripts/utilization.py on the final database). LANES stays at 6.
 Five lanes would remove about 1,900 cells at synthesis and lengthen the sweep
-from 8,224 to 9,860 cycles, while the SRAMs keep the core within about 2% of
+from 8,225 to 9,861 cycles, while the SRAMs keep the core within about 2% of
 its present size.
 
 4 Floorplan

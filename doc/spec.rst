@@ -324,7 +324,8 @@ CF values into the rings at the step's index. The sweep of the step then runs
 over N nodes. The tracker decides on the event at the end of the sweep, and an
 event packet is queued.
 
-The latencies are listed below, in CLK cycles.
+The latencies are listed below, in CLK cycles. LANES is the number of
+stacking lanes, six in this chip.
 
 .. list-table:: Step latencies
    :header-rows: 1
@@ -339,8 +340,8 @@ The latencies are listed below, in CLK cycles.
      - First table read of the sweep
      - 16 or less
    * - First table read
-     - Tracker decision, N = 2,048, six lanes
-     - 8,260 or less
+     - Tracker decision
+     - 24 x ceil(N / LANES) - 24 to 24 x ceil(N / LANES) + 52 (8,260 or less at N = 2,048, six lanes)
    * - Last byte of a sample packet, no sweep running
      - First byte of its event packet at the pins, N = 2,048
      - 22,000 or less
@@ -489,10 +490,12 @@ starts.
 
 rst_n is asynchronous and active low. It must be held low for at least four
 CLK_BRD cycles, with both clocks running. While it is low every register
-takes its reset value. The board output pins take theirs at a CLK_BRD edge,
-so out_valid falls at the first CLK_BRD edge after rst_n falls and the pins
-never change between CLK_BRD edges. An output packet cut by reset is lost, and
-the board controller must be reset with the chip.
+takes its reset value. out_data, out_valid, out_irq and out_overrun take their
+reset values at the first CLK_BRD edge after rst_n falls, or at the second
+where rst_n falls just before the first, and only in the CLK_BRD cycle after
+that first edge can a pin settle late. An output packet cut by reset is lost,
+and the board controller must be reset with the chip, so no byte of that
+cycle is used.
 
 Each clock domain leaves reset two of its own clock edges after rst_n rises,
 so CLK_BRD can leave reset up to two CLK_BRD cycles after CLK. A domain that
