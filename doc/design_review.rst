@@ -153,28 +153,28 @@ runs/spares.rst.
      - Serious
      - Spare flops stay off the chains. The scan check leaves out spare_* flops and requires their D, SCD, SCE, CLK and RESET_B pins on tie nets.
      - The floorplan and scan check on release 1.2 (make spares-floorplan), and its failing case with one spare pin left open (make spares-floorplan-fault)
-     - Closed on S14: make spares-floorplan passes with 126 spare flops off the chains and every listed pin on a tie net, and its failing case fails on the spare flop item alone
+     - Closed on S14, and again on S16's layout in S18: make spares-floorplan passes with 126 spare flops off the chains and every listed pin on a tie net, and its failing case fails on the spare flop item alone
    * - S-2
      - node_seq holds 120 table data registers per table in the 90 um channels against the table pins, which run over 780 um. One group reaches 150 um either way, so each table needs three groups, and a group at the unit's register centroid lands near the middle of the spine, about 1 mm from every table register.
      - Serious
      - Groups are placed by register cluster, at least three along each table's channel. The plan estimated about 45 groups. The targets took 63 (A4), because every start cell within 300 um also needs groups beside outlying cells.
      - The spare placement script's distance targets on release 1.2 (make spares-check), and its failing case with the busiest group removed (make spares-check-fault)
-     - Closed on A5 and S14: every control register within 123.7 um of one group and 263.7 um of two. Without the busiest group 12 registers lie beyond 150 um, and the check fails
+     - Closed on A5 and S14, and again on S16's layout in S18: every control register within 123.7 um of one group and 263.7 um of two. Without the busiest group 12 registers lie beyond 150 um, and the check fails
    * - S-3
      - The plan promised any fix, while the spares serve small ones. ECO 1 needed 24 registers in three units, 280 copied gates and 21 buffers, and a group offers two flops and about 16 gates.
      - Serious
      - The plan states the capacity, about four registers and 30 gates at one place (two groups). A second group within 300 um of every control-unit register is a target. A change of ECO 1's size still needs the base layers.
      - The placement script's two-group target (make spares-check). The Integration Notes state the capacity.
-     - Closed on A5 and S14 (two-group target met). The Integration Notes, section 11.5, state the capacity
+     - Closed on A5 and S14, and on S16's layout in S18 (two-group target met). The Integration Notes, section 11.5, state the capacity
    * - S-4
      - 43 inputs at eight loads a tie net need six tielo and one tiehi, so a group holds 25 cells and 375.6 um2, not 20 and 350 (the fix first counted 24). A goal of 20 cells a group fails the cells-added check.
      - Minor
      - 25 cells a group, and the goal set from the placed count (63 groups, 1,575 cells).
      - The goals check of release 1.2's sign-off (make signoff-spares)
-     - Closed on S14: the goals check, set from the placed count of 1,575 before A4
+     - Closed on S14 and S18: the goals check, set from the placed count of 1,575 before A4
    * - S-5
      - The router moves existing wires, clock trunks included. ECO 1 rerouted 944 nets where it touched 532. The frozen clock_tree item compares cells, places and sinks but not wires, and release 1.1 keeps 21 ps of spread margin at slow and 33 ps of hold at fast.
      - Minor
      - The tie nets are routed alone with every start net's wiring held. The stage compares every start net's wiring before and after and fails on a difference. The nets_rerouted goal comes from the dry run (make spares-dry-run).
-     - The stage's wiring comparison (make spares), the nets_rerouted goal, and the before-and-after table of every target in runs/releases.rst, section 8.5
-     - Closed on A5 and S14: every start net written as before, nets rerouted within the dry run's 378, and the before-and-after table in runs/spares.rst, section 7
+     - The stage's wiring comparison (make spares), the nets_rerouted goal, and the before-and-after table of every target in runs/spares.rst, section 7
+     - Closed on A5 and S14, and on S16 and S18: every start net written as before, nets rerouted within the dry run's 378, and the before-and-after table in runs/spares.rst, section 7

@@ -977,7 +977,8 @@ package, supplies, clocks, board budgets, outline and scan chains are those
 of release 1.1 (sections 2 to 7 and 10). Every spare input is tied low and
 no spare output is connected, so the spares take no part in the chip's
 function. The plan, section 10, gives their design. The figures of this
-section are from run A5, the spares stage, and S14, its release run (runs/spares.rst).
+section are from run S16, which built release 1.2 from a clean checkout,
+and S18, its release run (runs/spares.rst).
 
 11.1 Spare Groups
 -----------------
@@ -1211,4 +1212,4 @@ integrator are listed below.
      - build/msap_chip_spares/views, written by ``make release-spares``, or by ``make views-spares`` after ``make signoff-spares``
    * - GDS, size and SHA-256
      - 298,667,930 bytes, 4152f252f4e404e624f66dbb7de1fd2b9f324b543cd0cf7feb63d73d85f730ca
-     - 299,252,378 bytes, 341f439b1e515046417e95e1859084ea8234096c7cadf9cec78ffab326a56c9e
+     - 299,249,886 bytes, 30c0a8b42b1712bb7b5c69c6a7f5f79942d0c9501549627f6fa354d2325f93fc

@@ -560,10 +560,10 @@ and a group is added where one falls short. Where the router later finds no
 access to a spare pin, that place is avoided and the groups are placed
 again, in at most four rounds.
 
-The stage's run A5 placed 63 groups, and the sizes below follow. The core
+The stage placed 63 groups in runs A5 and S16, and the sizes below follow. The core
 is 2,600 x 2,600 um, 6.76 mm2.
 
-.. list-table:: Spare sizes at 63 groups (run A5)
+.. list-table:: Spare sizes at 63 groups (runs A5 and S16)
    :header-rows: 1
 
    * - Figure

@@ -28,8 +28,10 @@ SPARES_LEVEL := SIGNOFF_CONFIG=signoff/$(DESIGN)_spares.toml SIGNOFF_OUT=build/s
                 spares-floorplan-fault spares-check spares-check-fault"
 
 # Once release 1.0's layout exists, its sign-off runs beside the ECO and
-# spares stages, and the two later levels start when the spares stage has
-# ended. Each level logs on its own.
+# spares stages. The two later levels start together when both have ended.
+# A level's sign-off holds 12 GB in its main process alone, and three side
+# by side ran out of the machine's 47 GB, so no more than two run at once.
+# Each level logs on its own.
 SIGNOFF_LOGS := build/signoff
 
 signoff: finish
@@ -38,11 +40,11 @@ signoff: finish
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-release > $(SIGNOFF_LOGS)/make_signoff_release.log 2>&1 & \
 	release_job=$$!; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) spares > $(SIGNOFF_LOGS)/make_spares.log 2>&1; \
+	wait $$release_job; first=$$?; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-eco1 > $(SIGNOFF_LOGS)/make_signoff_eco1.log 2>&1 & \
 	eco1_job=$$!; \
 	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) signoff-spares > $(SIGNOFF_LOGS)/make_signoff_spares.log 2>&1 & \
 	spares_job=$$!; \
-	wait $$release_job; first=$$?; \
 	wait $$eco1_job; second=$$?; \
 	wait $$spares_job; third=$$?; \
 	for level in release eco1 spares; do \

@@ -26,20 +26,20 @@ listed below.
      - build/msap_chip
      - signoff/msap_chip.toml
      - ``make release``
-     - S8 (commit 81b0445), repeated by S11 (commit a2174f7)
+     - S8 (commit 81b0445), repeated by S11 (commit a2174f7), S16 (commit 4903fa0), S18 and S19 (commit 2d4faa8)
      - Signed off
    * - 1.1
      - build/msap_chip_eco1
      - signoff/msap_chip_eco1.toml
      - ``make release-eco1``
-     - E5 (commit b622930), F8, S11 (commit a2174f7)
+     - E5 (commit b622930), F8, S11 (commit a2174f7), S16 (commit 4903fa0) and S19 (commit 2d4faa8)
      - Signed off
    * - 1.2
      - build/msap_chip_spares
      - signoff/msap_chip_spares.toml
      - ``make release-spares``
-     - A5 (stage scripts of commit 3ef6806), S14 (release run), S15 (record run)
-     - Not signed off: S14 passed every check but record
+     - S16 (built from a clean checkout of commit 4903fa0), S18 (release run, commit 2d4faa8); A5, S14 and S15 before
+     - SIGNOFF PASS and own scripts PASS in S18. No single ``make signoff`` has yet passed all three levels (section 9)
 
 2 RTL Freeze
 ============
@@ -253,8 +253,10 @@ layers, and nothing else: no function, port, pin, clock tree, scan chain,
 start cell or start net changes (the plan, section 10). A later small fix
 can then be made in Metal1 to Metal5 and their vias alone. The stage
 ``make spares`` builds it on release 1.1's final database, and the runs A1
-to A5, D2, S13 and S14 are recorded in spares.rst, with the before-and-after
-table of every target against release 1.1 in its section 7. The review of
+to A5, D2 and S13 to S19 are recorded in spares.rst, with the before-and-after
+table of every target against release 1.1 in its section 7. The layout of
+release 1.2 is the one that S16 built from a clean checkout, and S18 signed
+it off. The review of
 the spare plan is section 4 of the design review.
 
 Release 1.2 holds the items below, written by ``make release-spares`` (its
@@ -265,7 +267,7 @@ sign-off with the release bars, then ``make views-spares``).
 
    * - Item
      - Where
-   * - Sealed, filled GDS, 299,252,378 bytes, SHA-256 341f439b1e515046417e95e1859084ea8234096c7cadf9cec78ffab326a56c9e (A5)
+   * - Sealed, filled GDS, 299,249,886 bytes, SHA-256 30c0a8b42b1712bb7b5c69c6a7f5f79942d0c9501549627f6fa354d2325f93fc (S16)
      - build/msap_chip_spares/views/msap_chip.gds, with msap_chip_gds.txt
    * - Spare list: name, cell, group, place and the tie net of each input
      - msap_chip_spares.txt in the views, described in the Integration Notes, section 11.4
@@ -274,16 +276,57 @@ sign-off with the release bars, then ``make views-spares``).
    * - Use of the spares in a metal-only change
      - Integration Notes, section 11
 
-9 Open
-======
+9 Runs S16 to S19: make signoff of Releases 1.0, 1.1 and 1.2
+=============================================================
+
+S16 was one ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of commit 4903fa0, with build/ empty. It rebuilt the three releases and
+signed them off with the release bars. S18 and S19 were the same command
+at commit 2d4faa8 in that clone. Their stages found their inputs
+unchanged, so they signed off the layouts that S16 had built. The results
+are listed below, and spares.rst, sections 8 to 10, gives the log lines.
+Every own script of every level passed in all three runs.
+
+.. list-table:: Results of S16, S18 and S19
+   :header-rows: 1
+
+   * - Release
+     - S16, commit 4903fa0
+     - S18, commit 2d4faa8
+     - S19, commit 2d4faa8
+     - Layout against the earlier run
+   * - 1.0
+     - ``SIGNOFF PASS msap_chip: 29 passed``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
+     - GDS equal to S8's (8b157bec...)
+   * - 1.1
+     - ``SIGNOFF PASS msap_chip_eco1: 30 passed``
+     - Killed for memory, no verdict
+     - ``SIGNOFF PASS``
+     - GDS equal to E5's (4152f252...)
+   * - 1.2
+     - ``SIGNOFF FAIL``, 29 passed, record failed only on the stale pending row, which commit 2d4faa8 removed
+     - ``SIGNOFF PASS msap_chip_spares: 30 passed``
+     - Killed for memory, no verdict
+     - A few spare cells on other sites than in A5, with the same groups and distance figures. GDS 30c0a8b4... (section 8)
+
+Each level has passed on S16's layout, but no one run has passed all
+three. In S18 and S19 the three levels started at once and ran out of
+memory, and ``make signoff`` now runs no more than two at once.
+
+10 Open
+=======
 
 The items below stay open.
 
-- Release 1.2 is not signed off. Its release run S14 passed every check but
-  record, because runs/signoff.csv held no row for it, and S15 recorded the
-  row on the same layout. The next release run of release 1.2 must pass,
-  and ``make signoff`` of all three releases from a clean checkout has not
-  been run (spares.rst, section 8).
+- Release 1.2 as S16 built it differs from A5 in the sites of a few spare
+  cells. The stage repeats exactly from S16's database, and the cause of
+  the difference to A5 was not found (spares.rst, section 8).
+- No single ``make signoff`` has passed all three levels (section 9,
+  signoff/pending).
+- The kit's extra DRC rules were not run on release 1.2 (spares.rst,
+  section 9).
 - Mutants 16, 94, 100 and 105 survive, with no run at the pins that can
   tell them from the design. The design's own bench catches 27 of 30 and
   17 of 20 (S8). Mutant 18 was proved equivalent in S8 and left undecided

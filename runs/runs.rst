@@ -454,6 +454,66 @@ run.
      - Not run
      - 0.866
      - Not recorded
+   * - S16, release 1.0
+     - ``make signoff`` with the release bars from a clean checkout of 4903fa0: rebuilt to GDS (S8 byte for byte), SIGNOFF PASS, own scripts PASS
+     - +0.656
+     - 0
+     - +3.249
+     - +0.084 slow, +0.034 fast
+     - 0
+     - 0 counted (987 Pad.fR of the kit's bond pads noted); extra rules left out at a release
+     - 0.839
+     - 37,646
+   * - S16, ECO 1
+     - The same run: ECO 1 rebuilt on it (E5 byte for byte), SIGNOFF PASS, own scripts PASS
+     - +0.655
+     - 0
+     - +3.248
+     - +0.084 slow, +0.033 fast
+     - 0
+     - 0 counted (987 Pad.fR noted); extra rules left out at a release
+     - 0.842
+     - 37,832
+   * - S16, release 1.2
+     - The same run: spares stage rebuilt on ECO 1 (a few cell sites differ from A5), every check PASS but record, which failed only on the stale pending row; own scripts PASS
+     - +0.655
+     - 0
+     - +3.248
+     - +0.085 slow, +0.032 fast
+     - 0
+     - 0 counted (987 Pad.fR noted); extra rules left out at a release
+     - 0.866
+     - 39,407
+   * - S17
+     - drc with the kit's extra rules on S16's release 1.2 layout: stopped after 43 min for memory, no result
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - Not run
+     - No result
+     - Not run
+     - Not run
+   * - S18
+     - ``make signoff`` at 2d4faa8 on S16's build (no stage rebuilt): releases 1.0 and 1.2 SIGNOFF PASS, release 1.1's command killed for memory (exit 137); own scripts PASS
+     - +0.655
+     - 0
+     - +3.248
+     - +0.085 slow, +0.032 fast (1.2)
+     - 0
+     - 0 counted (987 Pad.fR noted) at 1.0 and 1.2
+     - 0.866
+     - 39,407
+   * - S19
+     - The same command again: releases 1.0 and 1.1 SIGNOFF PASS, release 1.2's command killed for memory (exit 137); own scripts PASS
+     - +0.655
+     - 0
+     - +3.248
+     - +0.084 slow, +0.033 fast (1.1)
+     - 0
+     - 0 counted (987 Pad.fR noted) at 1.0 and 1.1
+     - 0.842
+     - 37,832
 
 2 Records
 =========
@@ -468,5 +528,5 @@ third_pass.rst, and the release run S8 with its worst paths and the
 read-back of the views in release.rst. ECO 1 (D1, E1 to E5, the sign-off
 runs on E5 and the clean-checkout ``make signoff`` S11 of both releases, and S12) is
 in eco1.rst, and its function run F8 in function.rst. Release 1.2 (A1 to
-A5, D2, S13 and S14) is in spares.rst, and the releases with their hand-off
+A5, D2 and S13 to S19) is in spares.rst, and the releases with their hand-off
 items are summed up in releases.rst.

@@ -1,5 +1,5 @@
 ======================================================
-Release 1.2 Runs: A1 to A5, D2 and S13 to S15
+Release 1.2 Runs: A1 to A5, D2 and S13 to S19
 ======================================================
 
 1 Change
@@ -308,8 +308,9 @@ on the same layout, wrote the row, which is committed. S15 gave
 ``SIGNOFF PARTIAL msap_chip_spares (not signed off): 11 passed; not
 applicable: record``, in 20 min, and its 14 recorded figures equal S14's
 (setup 0.655496 ns, hold 0.032453 ns, power 13.0886 mW, wire length
-3.20924e+06 um, cell area 865,721 um2). Release 1.2 is therefore not signed off: its next release run must give SIGNOFF PASS with
-the row in place. The item stands in signoff/pending.
+3.20924e+06 um, cell area 865,721 um2). Release 1.2 was therefore not signed off by S14. Its next release run had
+to pass with the row in place, and the item stood in signoff/pending until
+S16 (section 8).
 
 The mutants check found the same survivors as release 1.1 (9, 12, 16 and
 18 over all modules, 93, 100 and 104 in the control units), and the own
@@ -438,8 +439,162 @@ and the 126 spare flops are on none of them. The clock report counts 8,197
 CLK sinks, as in release 1.1, because the spare flops' clock pins are on
 tie nets.
 
-8 Open
-======
+8 Clean-checkout Run S16
+========================
+
+S16 is one ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=5
+FLOW_THREADS=8`` on a clean clone of commit 4903fa0, whose build folder
+started empty. It rebuilt release 1.0 to GDS, ECO 1 on it and the spares
+stage on ECO 1, and signed off the three levels, each with the command and
+its own steps. It took about two hours. The longest stages were:
+
+.. code-block:: text
+
+   route: done in 1402 s
+   eco1: done in 936 s
+   spares: done in 274 s
+   spares_finish: done in 198 s
+
+Releases 1.0 and 1.1 came out byte for byte as before, with the GDS
+checksums of S8 (8b157bec...) and E5 (4152f252...). The spares stage
+placed its groups in one round, and three of its counts differ from A5's:
+
+.. code-block:: text
+
+   spares_place: 63 groups, 1575 cells, 2208 fillers removed
+   spares_route: 378 tie nets in 63 groups, 7927 start nets held as special wiring with 20734 patches, 30122 start nets left out of the scratch session
+   spares_route: 378 tie nets routed, 12871 um of wire, 0 unrouted, 0 router markers
+
+A5 removed 2,206 fillers, held 7,942 start nets with 20,751 patches and
+routed 12,880 um. The group count, cell count, tie count and the placement
+script's distance figures are the same (nearest group at most 123.7 um,
+second at most 263.7 um, every start cell within 281.0 um, and 12
+registers beyond 150 um in the fault case), so the difference lies in the
+sites of a few cells within their groups. S16's release 1.2 GDS is
+299,249,886 bytes, SHA-256
+30c0a8b42b1712bb7b5c69c6a7f5f79942d0c9501549627f6fa354d2325f93fc. This
+layout, not A5's, is release 1.2.
+
+Two repeat runs on S16's build looked for the source of the difference.
+flow/spares_place.py, run again by hand on S16's release 1.1 database with
+one thread, wrote the same spare list and group table byte for byte in
+45 s. ``flow/spares_route.py route`` on S16's placed DEF, run again with 8
+threads, wrote the same routed DEF in 2 min 41 s. The stage therefore
+repeats exactly from the same database on this machine. A5's build folder
+was not kept, so its release 1.1 database could not be compared with
+S16's, and the cause of the difference was not found. The two release 1.1
+GDS files are equal, and the placement script reads only that database and
+committed files.
+
+The verdicts of the three levels were:
+
+.. code-block:: text
+
+   signoff run    PASS  SIGNOFF PASS msap_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults, exit 0
+   signoff run    PASS  SIGNOFF PASS msap_chip_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults, exit 0
+   signoff run    FAIL  SIGNOFF FAIL msap_chip_spares (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults, exit 1
+   make signoff: release 1.0 PASS, release 1.1 PASS, release 1.2 FAIL
+
+Every own step of the three levels passed, including the six release 1.2
+steps and their fault cases. At release 1.2 each figure of the record
+check was within its band of S15's row (setup 0.6555 ns, hold 0.032452 ns
+against 0.032453, power 13.089 mW, wire length 3.2092e+06 um). The only
+failing item was the pending row itself:
+
+.. code-block:: text
+
+   pending/run  fail  nothing fails under the pending row msap_chip_spares:record:run: remove the row
+
+Commit 2d4faa8 removed the row. The lock check was not applicable in the
+clone, which has no locked files beside it. Run from the working checkout at commit 2d4faa8, ``signoff run CONFIG
+--only lock`` passed for each of the three configurations.
+
+9 Extra DRC Rules, Run S17
+==========================
+
+S17 was ``signoff run signoff/msap_chip_spares.toml --only drc -j 5`` on
+S16's release 1.2 layout, with the kit's extra rules, beside the last two
+levels of S16 and then beside S18. Memory
+ran short while the three levels of S18 and S17 ran together (42 of 47 GB
+in use), so S17 was stopped after 43 minutes, before a result. A second
+start after S18 was stopped within two minutes to leave the machine to
+S19. The extra rules have therefore not been run on release 1.2.
+
+10 Sign-off Runs S18 and S19
+============================
+
+S18 is the same ``make signoff`` in S16's clone, pulled to commit 2d4faa8,
+which differs from 4903fa0 only in documents and signoff/pending. Every
+stage found its inputs unchanged, so no layout was rebuilt, and the three
+levels were signed off again. Release 1.0 and release 1.2 passed:
+
+.. code-block:: text
+
+   signoff run    PASS  SIGNOFF PASS msap_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults, exit 0
+   signoff run    FAIL  no verdict, exit 137
+   signoff run    PASS  SIGNOFF PASS msap_chip_spares: 30 passed; not applicable: lock, rebuilt, levels, faults, exit 0
+   make signoff: release 1.0 PASS, release 1.1 FAIL, release 1.2 PASS
+
+The release 1.1 command was killed by the kernel's out-of-memory handler
+after about 20 minutes (``Out of memory: Killed process 25119 (python3)
+... anon-rss:11890408kB``), while S17 ran beside the three levels. Its own
+steps passed. This is a failure of the run, not of the layout.
+
+During the first ten minutes of S19, ``make views-spares`` in the same
+clone wrote the 19 views of release 1.2. They include the spare list
+msap_chip_spares.txt, with a header line and 1,575 cells, and
+msap_chip_gds.txt, which gives S16's GDS checksum.
+
+S19 repeated ``make signoff`` at commit 2d4faa8 in the same clone, with no
+other sign-off run beside it. This time the release 1.2 command was killed
+for memory, about 20 minutes in (``Out of memory: Killed process 12082
+(python3) ... anon-rss:11742248kB``), while the other two passed:
+
+.. code-block:: text
+
+   signoff run    PASS  SIGNOFF PASS msap_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults, exit 0
+   signoff run    PASS  SIGNOFF PASS msap_chip_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults, exit 0
+   signoff run    FAIL  no verdict, exit 137
+   make signoff: release 1.0 PASS, release 1.1 PASS, release 1.2 FAIL
+
+Every own step of the three levels passed in both runs. With no stage to
+rebuild, ``make signoff`` started the three levels at once, and each
+level's command held about 12 GB in its main process besides its drc and
+lvs tools. In S16 release 1.0's sign-off started beside the ECO and spares
+stages, about 25 minutes ahead of the other two levels. The three then
+overlapped for about half an hour without running out of memory, because
+their largest phases did not coincide. ``make signoff`` now starts the two
+later levels only when release 1.0's sign-off has ended, so no more than
+two run at once. No single run has yet passed all three levels: release
+1.0 passed in S16, S18 and S19, release 1.1 in S16 and S19, and release
+1.2 in S18, each on the layout that S16 built. The item stands in
+signoff/pending until one ``make signoff`` passes every level.
+
+At release 1.2, S18 found every goal met and every recorded figure within
+its band:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  lvs          24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+         note: not counted: 987 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  goals        7 of 7 items passed
+   PASS  record       16 of 16 items passed
+   goal cells_added pass 1512 (at most 1575)
+   goal nets_rerouted pass 378 (at most 378)
+   ir drop/VDD pass 0.15425 % (at most 3), 1.85 mV
+   ir drop/VSS pass 0.13 % (at most 3), 1.56 mV
+
+Its timing figures are setup +0.655 ns at slow (+3.981 typical, +4.489
+fast), scan shift +3.248 ns, and hold +0.085 ns at slow and +0.032 ns at
+fast, at 13.09 mW, each within 1 ps of S14's. The bench caught 26 of 30
+mutants over all modules and 17 of 20 in the control units, with one
+further mutant proved equivalent.
+
+11 Open
+=======
 
 - The fault case of the placement script drops the busiest group and fails
   with 12 registers beyond 150 um. It rests on that margin: a placement with
@@ -450,12 +605,11 @@ tie nets.
   nets. A later change that uses a spare flop must change that item as well.
 - A tie net is driven by a tie cell of its own group, as the stage makes it.
   The floorplan check accepts any spare tie cell as the driver.
-- Release 1.2 is not signed off. S14 passed every check but record, and the
-  row that S15 recorded must be judged by a later release run
-  (signoff/pending).
-- Releases 1.0 and 1.1 were not rebuilt for release 1.2. Release 1.2 was
-  built on the working build's release 1.1 database, whose database and GDS
-  equal E5's (GDS SHA-256 4152f252...5f730ca), and ``make signoff`` of all
-  three releases from a clean checkout has not been run.
-- The kit's extra DRC rules were not run on release 1.2, as the command
-  leaves them out at a release of over 10,000 cells.
+- S16's release 1.2 differs from A5 in the sites of a few spare cells, and
+  the cause was not found (section 8). The stage repeats exactly from
+  S16's database.
+- No single ``make signoff`` has passed all three levels (section 10).
+  Each level passed in one of S16, S18 and S19, on S16's layouts.
+- The kit's extra DRC rules were not run on release 1.2. The command leaves
+  them out at a release of over 10,000 cells, and S17 was stopped before a
+  result (section 9).

@@ -8,7 +8,7 @@ the node's own travel times, and reports the largest stack of a step as an
 event. The chip is implemented flat as `msap_chip`: six stacking lanes, ten
 SRAMs, a ring of 63 pads and about 37,000 standard cells once routed.
 
-![Routed msap_chip, release 1.2, run A5, with the spare groups in blue](runs/layout_spares.png)
+![Routed msap_chip, release 1.2, run S16, with the spare groups in blue](runs/layout_spares.png)
 
 The release 1.0 layout of run S8 is drawn in runs/layout.png.
 
@@ -19,19 +19,20 @@ checksums, is runs/releases.rst.
 
 | Release | Content | State | Runs | Commit |
 |---|---|---|---|---|
-| 1.0 | The routed, sealed and filled chip | Signed off: SIGNOFF PASS with the release bars, every own script PASS, in S8 and again in S11 | S8, S11 | 81b0445 (S8), a2174f7 (S11) |
-| 1.1 | ECO 1, the 16-bit hold-off, as a scripted change on release 1.0's routed database | Signed off: SIGNOFF PASS with the release bars, every own script PASS | E5, S11, F8 | b622930 (E5), a2174f7 (S11) |
-| 1.2 | Release 1.1 with 63 spare groups (1,575 cells) in the base layers, for later fixes in Metal1 to Metal5 alone | Not signed off: every check of its release run S14 passed but record, whose row S15 then wrote | A5, S14, S15 | 3ef6806 |
+| 1.0 | The routed, sealed and filled chip | Signed off: SIGNOFF PASS with the release bars, every own script PASS, in S8 and again in S11, S16, S18 and S19 | S8, S11, S16, S18, S19 | 81b0445 (S8), a2174f7 (S11), 4903fa0 (S16), 2d4faa8 (S18, S19) |
+| 1.1 | ECO 1, the 16-bit hold-off, as a scripted change on release 1.0's routed database | Signed off: SIGNOFF PASS with the release bars, every own script PASS, in S11 and again in S16 and S19 | E5, S11, F8, S16, S19 | b622930 (E5), a2174f7 (S11), 4903fa0 (S16), 2d4faa8 (S19) |
+| 1.2 | Release 1.1 with 63 spare groups (1,575 cells) in the base layers, for later fixes in Metal1 to Metal5 alone | Built from a clean checkout in S16. SIGNOFF PASS with the release bars and every own script PASS in S18, but no single `make signoff` has yet passed all three levels | S16, S18 (A5, S14, S15 before) | 4903fa0 (S16), 2d4faa8 (S18) |
 
 ## Targets
 
 The targets are listed below against release 1.0 (S8, repeated by S11),
 release 1.1 (E5, rebuilt and signed off by S11, with figures equal to
-S10's) and release 1.2 (A5, measured by S14 and the own steps beside it).
+S10's) and release 1.2 (built by S16 from a clean checkout and signed off by
+S18, whose figures equal S16's).
 
-| Target (implementation specification) | Limit | 1.0, S8 and S11 | 1.1, E5 and S11 | 1.2, A5 and S14 |
+| Target (implementation specification) | Limit | 1.0, S8 and S11 | 1.1, E5 and S11 | 1.2, S16 and S18 |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.488) |
+| Setup at slow, 5% OCV, 0.35 ns uncertainty, functional | 0 ns | +0.656 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.489) | +0.655 ns, TNS 0 (typical +3.981, fast +4.489) |
 | Setup, scan shift at 20 MHz | 0 ns | +3.249 ns at slow, TNS 0 | +3.248 ns at slow, TNS 0 | +3.248 ns at slow, TNS 0 |
 | Hold at slow and fast, 50 ps uncertainty, both modes | 0 ns | +0.084 ns slow, +0.034 ns fast | +0.084 ns slow, +0.033 ns fast | +0.085 ns slow, +0.032 ns fast |
 | Board inputs on CLK_BRD at the pin (10.5 ns, out_ready 12.5 ns, hold 2.0 ns) | Section Targets | Met, smallest hold margin 0.165 ns in func and 0.094 ns in shift, at slow | The same | The same, within 10 ps |
@@ -42,7 +43,7 @@ S10's) and release 1.2 (A5, measured by S14 and the own steps beside it).
 | Die area, fixed at RTL freeze | 11,290,000 um2 | 11,289,600 um2 (3,360 x 3,360 um) | The same | The same |
 | Static IR drop per core rail, fed at the ten pad pairs | 3% | VDD 0.154% (1.85 mV), VSS 0.130% (1.56 mV), at 13.03 mW | VDD 0.154%, VSS 0.130%, at 13.09 mW | VDD 0.154%, VSS 0.130%, at 13.09 mW |
 | TopMetal2 lines over 5 um wide, side by side over 50 um | 5 um apart | Met, 0 places | Met, 0 places | Met, 0 places |
-| DRC, kit deck with density rules | 0 | 0 markers counted, 987 Pad.fR markers of the kit's bond pads noted and not counted. Extra rules in S7, 0 counted | 0 counted (S11), the same 987 Pad.fR markers noted. Extra rules in S12, 0 counted | 0 counted (S14), the same 987 Pad.fR markers noted. Extra rules not run |
+| DRC, kit deck with density rules | 0 | 0 markers counted, 987 Pad.fR markers of the kit's bond pads noted and not counted. Extra rules in S7, 0 counted | 0 counted (S11), the same 987 Pad.fR markers noted. Extra rules in S12, 0 counted | 0 counted (S18), the same 987 Pad.fR markers noted. Extra rules not run |
 | LVS, routing, antennas | 0 | Clean | Clean | Clean |
 | Sweep within one step | 22,000 CLK cycles | 8,292 | 8,292 | 8,292 |
 | Placed cells | about 32,000 | 33,063 placed, 37,646 at sign-off with trees, hold buffers and diodes | 37,832 at sign-off | 39,407 at sign-off, 1,575 of them spare cells |
@@ -50,10 +51,11 @@ S10's) and release 1.2 (A5, measured by S14 and the own steps beside it).
 ## Open
 
 The items below stay open. Each is described in full in runs/releases.rst,
-section 9.
+section 10.
 
-- Release 1.2 is not signed off. Its release run S14 passed every check but record, because runs/signoff.csv held no row for it. S15 recorded the row on the same layout, and the next release run must pass (signoff/pending).
-- `make signoff` of all three releases from a clean checkout has not been run. Release 1.2 was built on the working build's release 1.1, whose database and GDS equal E5's.
+- No single `make signoff` has passed all three levels. Each level passed on S16's layouts in one of S16, S18 and S19, and S18 and S19 each lost one level to the out-of-memory killer with the three levels side by side. `make signoff` now runs no more than two at once (signoff/pending).
+- Release 1.2 as S16 built it from a clean checkout differs from the earlier run A5 in the sites of a few spare cells (2,208 fillers removed against 2,206), with the same groups and distance figures. The stage repeats exactly from S16's database, and the cause of the difference to A5 was not found.
+- The kit's extra DRC rules were not run on release 1.2. Run S17 was stopped after 43 minutes, before a result, because memory ran short beside the sign-off runs.
 - Release 1.2 needed 63 spare groups for its distance targets, against the plan's estimate of about 45 (runs/spares.rst, section 3).
 - Mutants 16, 94, 100 and 105 survive, and with mutant 18 undecided the own bench sits exactly at the release bar of 26 of 30.
 - Release 1.1's own bench also catches 26 of 30 mutants over all modules, exactly the release bar.
@@ -100,7 +102,7 @@ Python module, Verilator, Icarus Verilog and the IHP SG13G2 kit in
 | `make eco1` | ECO 1 on release 1.0's final database, to the sealed, filled GDS in build/msap_chip_eco1, with the lists of added, removed and moved cells |
 | `make test-eco1-function` | Bench, coverage and mutants of the patched RTL, as CI runs them |
 | `make eco1-frozen`, `eco1-frozen-write`, `eco1-picture` | Checks or writes the frozen exceptions of the ECO's configuration, and draws its pictures |
-| `make signoff-release`, `signoff-eco1`, `signoff-spares` | Sign-off of release 1.0, 1.1 or 1.2 alone. `make signoff` runs release 1.0's beside the ECO and spare stages, then the other two side by side |
+| `make signoff-release`, `signoff-eco1`, `signoff-spares` | Sign-off of release 1.0, 1.1 or 1.2 alone. `make signoff` runs release 1.0's beside the ECO and spare stages, then the other two side by side, so that no more than two run at once |
 | `make release-eco1`, `views-eco1` | Release 1.1's release run followed by `views-eco1`, which writes its views in build/msap_chip_eco1/views |
 | `make test-eco1-long`, `test-eco1-long-fault` | The long hold-off case (HOLDOFF 65,535) on the patched RTL, and the same bench on release 1.0's RTL, which must fail |
 | `make spares-dry-run` | The spare stage's dry run, with the counts that set release 1.2's goals (cells added, nets rerouted) |
