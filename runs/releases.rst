@@ -313,7 +313,9 @@ Every own script of every level passed in all three runs.
 
 Each level has passed on S16's layout, but no one run has passed all
 three. In S18 and S19 the three levels started at once and ran out of
-memory, and ``make signoff`` now runs no more than two at once.
+memory, and ``make signoff`` now runs no more than two at once. S20, the
+first run in that order, was stopped during release 1.0's drc, before any
+verdict.
 
 10 Open
 =======

@@ -514,6 +514,16 @@ run.
      - 0 counted (987 Pad.fR noted) at 1.0 and 1.1
      - 0.842
      - 37,832
+   * - S20
+     - ``make signoff`` at 88cad81 with no more than two levels at once: stopped during release 1.0's drc, 26 checks passed and none failed, later levels not started
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - Not recorded
+     - 0
+     - Not run to the end
+     - Not recorded
+     - Not recorded
 
 2 Records
 =========
@@ -528,5 +538,5 @@ third_pass.rst, and the release run S8 with its worst paths and the
 read-back of the views in release.rst. ECO 1 (D1, E1 to E5, the sign-off
 runs on E5 and the clean-checkout ``make signoff`` S11 of both releases, and S12) is
 in eco1.rst, and its function run F8 in function.rst. Release 1.2 (A1 to
-A5, D2 and S13 to S19) is in spares.rst, and the releases with their hand-off
+A5, D2 and S13 to S20) is in spares.rst, and the releases with their hand-off
 items are summed up in releases.rst.

@@ -1,5 +1,5 @@
 ======================================================
-Release 1.2 Runs: A1 to A5, D2 and S13 to S19
+Release 1.2 Runs: A1 to A5, D2 and S13 to S20
 ======================================================
 
 1 Change
@@ -520,8 +520,8 @@ in use), so S17 was stopped after 43 minutes, before a result. A second
 start after S18 was stopped within two minutes to leave the machine to
 S19. The extra rules have therefore not been run on release 1.2.
 
-10 Sign-off Runs S18 and S19
-============================
+10 Sign-off Runs S18 to S20
+===========================
 
 S18 is the same ``make signoff`` in S16's clone, pulled to commit 2d4faa8,
 which differs from 4903fa0 only in documents and signoff/pending. Every
@@ -569,6 +569,12 @@ two run at once. No single run has yet passed all three levels: release
 1.0 passed in S16, S18 and S19, release 1.1 in S16 and S19, and release
 1.2 in S18, each on the layout that S16 built. The item stands in
 signoff/pending until one ``make signoff`` passes every level.
+
+S20, ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=7`` at commit
+88cad81 in the same clone, was the first run with that order. It was
+stopped after 38 minutes, during release 1.0's drc, with 26 of release
+1.0's checks passed and none failed, because the two later levels would
+have needed another hour. It is not a sign-off of any level.
 
 At release 1.2, S18 found every goal met and every recorded figure within
 its band:
